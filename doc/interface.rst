@@ -161,8 +161,9 @@ receiver. A credit bit set in one cycle returns one credit of that VC, and
 several bits may be set in one cycle. Credits are counted per VC by the sender.
 
 The fabric holds 4 slots per VC for each inbound local port (D = 4). An agent
-can hold as many slots per VC as it likes, and hands the fabric one credit for
-each of them.
+holds at least one slot per VC and hands the fabric one credit for each, up
+to four per VC. The fabric counts at most four credits per VC on an outbound
+local link and drops any beyond that.
 
 The fabric returns an inbound credit in the cycle after the one in which the
 flit leaves the router's input buffer, without a retiming register, so an

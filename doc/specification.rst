@@ -224,6 +224,8 @@ neighbour has left the output register.
 -----------
 
 Each output keeps a credit counter per VC (0 to D), clocked every cycle.
+The local output's counters stop at D, so a credit beyond D from an agent is
+dropped.
 A counter counts up for each credit bit received and down for each grant. The
 counters reset to zero. In each of the first D cycles after ``rst_n`` is
 sampled high, every input returns a credit on all four VCs, so every sender
@@ -251,13 +253,17 @@ pointers and packet state, allocator pointers, output VC ownership and the
 idle counters) sits behind a gate per port.
 
 Only these flip-flops are clocked in every cycle: the credit counters, the
-credit return registers, the wake output registers, and per domain the sleep
-bit and the wake-seen bit. Every clock gate is an instance of the clock-gate
+credit return registers with the counter of the initial credit handout, the
+wake output registers, the wake event registers, the display valid bit, and
+per domain the sleep bit and the wake-seen bit. That is 164 of 7,542
+flip-flops at D = 4 before scan, so 97.8% sit behind a gate. Every clock gate is an instance of the clock-gate
 wrapper with its test enable on ``scan_en``, and every gate is open while
 ``rst_n`` is low.
 
 Each domain has two registered bits. For an input VC domain, ``wake_seen`` is
-shared by the port's four VCs.
+shared by the port's four VCs, and is set by the demand of any of them, so a
+flit held in one VC keeps the port's other VCs awake. A domain that wakes
+because GATE_EN or EVER_ON changed counts as a wake-up.
 
 ============ =================================================================
 Bit          Next value
