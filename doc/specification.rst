@@ -261,8 +261,9 @@ wrapper with its test enable on ``scan_en``, and every gate is open while
 ``rst_n`` is low.
 
 Each domain has two registered bits. For an input VC domain, ``wake_seen`` is
-shared by the port's four VCs, and is set by the demand of any of them, so a
-flit held in one VC keeps the port's other VCs awake. A domain that wakes
+shared by the port's four VCs, and is set by the demand of any of them (a
+flit on the pins, a wake line, a full bypass register or a flit in any of the
+port's buffers), so a flit held in one VC keeps the port's other VCs awake. A domain that wakes
 because GATE_EN or EVER_ON changed counts as a wake-up.
 
 ============ =================================================================
@@ -292,13 +293,30 @@ A wake seen in cycle w sets wake_seen at the end of w and clears asleep at the
 end of w+1, so the root gate passes the edge that ends cycle w+2. The domain
 is writable in a cycle exactly when its asleep bit is 0 in that cycle.
 
-On the buffered path a flit arrives two cycles after its upstream wake, so it
-finds its buffer awake. A flit from a local agent arrives one cycle after the
-retiming's wake, and a flit that finds its buffer asleep in other cases (a
-domain that fell asleep just before) arrives in the cycle after its wake at
-the latest. Because every VC of a port wakes on the same demand, and no domain
-of a port sleeps while its bypass register is full, at most one flit per wake
-meets a sleeping buffer, and the bypass register is free when it does.
+A sender presents a flit only after the wake line of its VC was high in the
+previous cycle (local retiming) or in the two previous cycles (mesh router).
+On a mesh link the upstream raises the wake in the cycle after the flit is on
+its own pins and holds it until the flit has left its output register, so the
+flit always finds its buffer awake, and the bypass register of a mesh input
+stays empty in normal operation. Every input keeps one so that the five ports
+are alike. A flit from a local agent arrives one cycle after the retiming's
+wake and can meet a sleeping buffer. Because every VC of a port wakes on the
+same demand, and no domain of a port sleeps while its bypass register is
+full, at most one flit per wake meets a sleeping buffer, and the bypass
+register is free when it does.
+
+The following rules complete the cycle-level behaviour.
+
+- The output must be open at the edge that ends the crossbar cycle t+2. An
+  output open at t+1 (``~asleep | wake_seen``) is awake at t+2, because the
+  front routed to it is demand at t+1.
+- A slot or the bypass register keeps its flit after its grant edge until the
+  crossbar reads it in t+2. No write reaches it at the edge of its grant.
+- A flit in the bypass register holds one of its VC's D credits. While it is
+  there, the VC buffer holds at most D - 1 flits.
+- A front that holds a credit and an open output waits at most two cycles for
+  its grant when no other input competes: one for its output's wake and one
+  for the round-robin turn of another VC.
 
 An output domain wakes on an arriving flit's route, so it is open when that
 flit reaches the crossbar two cycles later. It also wakes on any VC front
