@@ -247,8 +247,9 @@ together need 2D credits to cover the loop, so they carry one flit per cycle.
 A tile has 25 gated domains: the 20 input VC buffers and the 5 output
 registers with their crossbar outputs. Each domain has one root clock gate
 placed near the tile's clock root, driven by the inverse of its sleep bit.
-Fine-grained gates below the root gates enable each slot write, each bypass
-register and the display register. The control state of each port (VC
+Fine-grained gates below the root gates enable each slot write. The bypass
+registers and the display register belong to no domain and have gates of
+their own on the tile clock. The control state of each port (VC
 pointers and packet state, allocator pointers, output VC ownership and the
 idle counters) sits behind a gate per port.
 

@@ -1,0 +1,56 @@
+# ============================================================================
+# noc_fabric.shift.sdc  Fabric top-level constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The divider's clock gate is held open in shift, so scan_clk alone reaches
+# the AXI registers and no generated clock is defined.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift holds scan_en high, which opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [all_outputs]
+set_load 10 [get_ports -filter "direction == output" disp*]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The tester takes 3 ns of the scan period on each side of every port
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+set clocked_inputs [get_ports -filter "direction == input" {loc* disp* axi_* scan_*}]
+set_input_delay  {*}$scan_clock -max 3000 $clocked_inputs
+set_input_delay  {*}$scan_clock -min 0    $clocked_inputs
+set_output_delay {*}$scan_clock -max 3000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0    [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# core_rst_n and axi_rst_n are asynchronous and enter through synchronizers.
+# Their paths are bounded to one scan period from the pin, without clock
+# latency, instead of being timed against a clock edge.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+
+# A removal check against an asynchronous pin edge has no meaning. The
+# synchronizers take the release.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk  ORFS settings of the fabric top level
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR    := $(PROJECT_ROOT)/flow/noc_fabric
+export FLOW_COMMON_DIR = $(PROJECT_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = noc_fabric
+export DESIGN_NICKNAME = noc_fabric
+
+# ----------------------------------------------------------------------------
+# Router tile views
+# ----------------------------------------------------------------------------
+TILE_VIEWS_DIR          = $(PROJECT_ROOT)/build/router_tile/views
+export ADDITIONAL_LEFS  = $(TILE_VIEWS_DIR)/router_tile.lef
+export ADDITIONAL_LIBS  = $(TILE_VIEWS_DIR)/router_tile_slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The tile's RTL stays out: the tile enters as the Liberty cell of its
+# placed view, which the reader takes as an external module. Its RTL would
+# become a black box that carries the tile's parameters, which the Liberty
+# cell lacks.
+export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/lib/noc_pkg.sv \
+                            $(filter-out %/noc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))) \
+                            $(sort $(wildcard $(PROJECT_ROOT)/rtl/fabric/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(FLOW_COMMON_DIR)/synth.tcl
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/noc_fabric.func.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
+
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_HIERARCHICAL = 1
+
+# The reset stage beside each tile and the west column's own are equal
+# registers, which synthesis would merge into one
+export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS_DIR)/router_tile_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS_DIR)/router_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die follows the tile: a west column, four tile columns with three
+# channels, and a strip for the local-port retiming above and below the two
+# tile rows, which are separated by one channel. Channels are set 0.1 um
+# under their 10 um limit, since place_macro snaps each tile to the M5 grid.
+TILE_SIDE := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(TILE_VIEWS_DIR)/router_tile.lef 2>/dev/null)
+export FABRIC_WEST_COLUMN = 20.0
+export FABRIC_CHANNEL     = 9.9
+export FABRIC_STRIP       = 10.0
+export FABRIC_EAST_MARGIN = 4.0
+export FABRIC_MARGIN      = 1.08
+export DIE_AREA  = 0 0 \
+    $(shell awk 'BEGIN { printf "%.3f %.3f", $(FABRIC_WEST_COLUMN) + 4 * $(TILE_SIDE) + 3 * $(FABRIC_CHANNEL) + $(FABRIC_EAST_MARGIN), 2 * $(FABRIC_STRIP) + 2 * $(TILE_SIDE) + $(FABRIC_CHANNEL) }')
+export CORE_AREA = $(FABRIC_MARGIN) $(FABRIC_MARGIN) \
+    $(shell awk 'BEGIN { printf "%.3f %.3f", $(FABRIC_WEST_COLUMN) + 4 * $(TILE_SIDE) + 3 * $(FABRIC_CHANNEL) + $(FABRIC_EAST_MARGIN) - $(FABRIC_MARGIN), 2 * $(FABRIC_STRIP) + 2 * $(TILE_SIDE) + $(FABRIC_CHANNEL) - $(FABRIC_MARGIN) }')
+
+# The tile array, not the cell area, sets the die: the top's own cells fill
+# only a part of the west column, strips and channels.
+export FABRIC_UTILIZATION_RANGE = 0.10 0.60
+
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export FABRIC_PINS_TCL     = $(BLOCK_DIR)/pins.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Full scan
+# The scan step sets SCAN_REPLACE_TCL (flop swap, sourced by floorplan.tcl)
+# and stitches its chains by location in POST_GLOBAL_PLACE_TCL.
+export SCAN_REPLACE_TCL   ?=
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_place.tcl
+export PLACE_DENSITY = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk  ORFS settings of the router tile
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR    := $(PROJECT_ROOT)/flow/router_tile
+export FLOW_COMMON_DIR = $(PROJECT_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = router_tile
+export DESIGN_NICKNAME = router_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/lib/noc_pkg.sv \
+                            $(filter-out %/noc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))) \
+                            $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(FLOW_COMMON_DIR)/synth.tcl
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/router_tile.func.sdc
+export FLOW_SDC_FILE      = $(SDC_FILE)
+
+# Mapping for speed at the slow corner: the stock full-adder map and the
+# generic ABC pass give slower logic at this clock. ABC_AREA = 1 synthesized
+# the tile to 15% more cells.
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners of every later stage, and the typical one for the views
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core side is sqrt(cell area / 0.54) of the first synthesis, rounded up
+# to the row height ('make tile-side' prints it). The die adds a margin of
+# four rows on every side for the pins and end caps.
+export TILE_CORE_SIDE ?= 83.97
+export TILE_MARGIN     = 1.08
+export TILE_SIDE       = $(shell awk 'BEGIN { printf "%.2f", $(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN) }')
+export DIE_AREA        = 0 0 $(TILE_SIDE) $(TILE_SIDE)
+export CORE_AREA       = $(TILE_MARGIN) $(TILE_MARGIN) \
+                         $(shell awk 'BEGIN { printf "%.2f %.2f", $(TILE_CORE_SIDE) + $(TILE_MARGIN), $(TILE_CORE_SIDE) + $(TILE_MARGIN) }')
+
+# Placed utilization that scripts/check_floorplan.py accepts: the 54% of the
+# synthesized cells plus port buffers and placement repair
+export TILE_UTILIZATION_RANGE = 0.50 0.60
+
+export FOOTPRINT_TCL      = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# Full scan
+# The scan step sets SCAN_REPLACE_TCL (flop swap, sourced by floorplan.tcl)
+# and stitches its chains by location in POST_GLOBAL_PLACE_TCL.
+export SCAN_REPLACE_TCL  ?=
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_place.tcl
+export PLACE_DENSITY = 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Views for the top level
+# ----------------------------------------------------------------------------
+export ABSTRACT_SOURCE = 3_place

@@ -1,0 +1,48 @@
+# ============================================================================
+# noc_fabric.toml  Sign-off configuration of the fabric top level
+# ============================================================================
+include  = "signoff/noc_fabric.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/noc_fabric/results/asap7/noc_fabric/base/1_2_yosys.v"
+odb   = "build/noc_fabric/results/asap7/noc_fabric/base/6_final.odb"
+gds   = "build/noc_fabric/results/asap7/noc_fabric/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/noc_fabric.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/noc_fabric.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Router tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "router_tile"
+lef  = "build/router_tile/views/router_tile.lef"
+gds  = "build/router_tile/results/asap7/router_tile/base/6_final.gds"
+lib  = { slow = "build/router_tile/views/router_tile_slow.lib", typical = "build/router_tile/views/router_tile_typical.lib", fast = "build/router_tile/views/router_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each synchronized in the domain it resets"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace plain ones and the chains are stitched after placement"
