@@ -116,7 +116,7 @@ module input_port
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (capture || !rst_n),
+    .enable      ((wake_seen && (|asleep)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
@@ -340,10 +340,19 @@ module input_port
     end
   end
 
-  assign control_request = (|(may_sleep & ~asleep)) || (|demand) || wake_seen || lane.valid;
+  // Registered terms only, because these enables are timed against the early
+  // clock at the gates. A flit arrives only after its wake, so wake_seen
+  // already holds the gate open in its arrival cycle.
+  assign control_request = (|(may_sleep & ~asleep)) || wake_seen || (|slot_valid) || bypass_valid || lane.valid;
 
   // Protocol checks
   assert property (@(posedge clk) disable iff (!rst_n) !(capture && bypass_valid))
     else $error("flit met a sleeping buffer while the bypass register was full");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(capture && !wake_seen))
+    else $error("flit met a sleeping buffer without a wake in the cycle before");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && !control_request))
+    else $error("flit arrived while the port's control gate was closed");
 
 endmodule

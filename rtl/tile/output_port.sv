@@ -79,7 +79,8 @@ module output_port
   );
 
   assign open            = !asleep || wake_seen;
-  assign control_request = (may_sleep && !asleep) || demand || wake_seen;
+  // Registered terms only: a grant needs the output open, which is exactly this
+  assign control_request = !asleep || wake_seen;
 
   // ==========================================================================
   // Crossbar and output register
