@@ -108,6 +108,7 @@ module input_port
   // ==========================================================================
 
   logic                 bypass_clk;
+  logic                 wake_seen;
   logic [NUM_VCS-1:0]   bypass_held;
   logic                 bypass_valid;
   logic [VC_WIDTH-1:0]  bypass_vc;
@@ -143,7 +144,6 @@ module input_port
   // VC buffers and sleep controllers
   // ==========================================================================
 
-  logic                                         wake_seen;
   logic [NUM_VCS-1:0]                           demand;
   logic [NUM_VCS-1:0]                           domain_clk;
   logic [NUM_VCS-1:0]                           buffer_read;
