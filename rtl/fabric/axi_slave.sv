@@ -175,7 +175,9 @@ module axi_slave
   end
 
   always_ff @(posedge clk) begin
-    if (write_go) begin
+    if (!rst_n) begin
+      bresp <= RESP_OKAY;
+    end else if (write_go) begin
       bresp <= write_response;
     end
   end
@@ -342,7 +344,14 @@ module axi_slave
 
   always_ff @(posedge data_clk) begin
     rdata <= read_data;
-    rresp <= read_response;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rresp <= RESP_OKAY;
+    end else if (read_done) begin
+      rresp <= read_response;
+    end
   end
 
   // ==========================================================================

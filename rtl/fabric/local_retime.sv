@@ -167,17 +167,27 @@ module local_retime
   // falls, so the outputs toward the agent are masked with link_up
   assign out_valid = out_held & link_up;
 
+  // The gate opens in reset so that the flit's control fields are known
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (tile_out_valid),
+    .enable      (tile_out_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_vc   <= tile_out_vc;
-    out_head <= tile_out_head;
-    out_tail <= tile_out_tail;
+    if (!rst_n) begin
+      out_vc   <= '0;
+      out_head <= 1'b0;
+      out_tail <= 1'b0;
+    end else begin
+      out_vc   <= tile_out_vc;
+      out_head <= tile_out_head;
+      out_tail <= tile_out_tail;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
     out_flit <= tile_out_flit;
   end
 
