@@ -332,7 +332,7 @@ data, so a read while traffic flows returns some value between the counts at
 those two times. A clearing write loses no event that reaches the counter
 after its AXI cycle.
 
-A write to a configuration register reaches the router in the next two core
+A write to a configuration register reaches the router within three core
 cycles. Gating configuration may change at any time. A change never loses,
 duplicates or reorders a flit. It only changes when domains may sleep.
 

@@ -253,13 +253,19 @@ their own on the tile clock. The control state of each port (VC
 pointers and packet state, allocator pointers, output VC ownership and the
 idle counters) sits behind a gate per port.
 
+The gate enables take the reset and the gating configuration (GATE_EN and
+EVER_ON) from copies registered inside the tile, one cycle after the pins,
+so that no enable of a gate near the clock root starts at a pin.
+
 Only these flip-flops are clocked in every cycle: the credit counters, the
 credit return registers with the counter of the initial credit handout, the
-wake output registers, the wake event registers, the display valid bit, and
-per domain the sleep bit and the wake-seen bit. That is 164 of 7,542
-flip-flops at D = 4 before scan, so 97.8% sit behind a gate. Every clock gate is an instance of the clock-gate
-wrapper with its test enable on ``scan_en``, and every gate is open while
-``rst_n`` is low.
+wake output registers, the wake event registers, the display valid bit, the
+registered copies of the reset and gating configuration, and per domain the
+sleep bit and the wake-seen bit. That is 191 of 7,569 flip-flops at D = 4,
+so 97.5% sit behind a gate. Every clock gate is an instance of the
+clock-gate wrapper with its test enable on ``scan_en``, and every gate is
+open while the registered copy of ``rst_n`` is low, which covers at least
+three of the four reset cycles.
 
 Each domain has two registered bits. For an input VC domain, ``wake_seen`` is
 shared by the port's four VCs, and is set by the demand of any of them (a

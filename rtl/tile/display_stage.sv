@@ -7,6 +7,7 @@ module display_stage
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gate_rst_n,
   input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [DISPLAY_WIDTH-1:0] in_data,
@@ -27,7 +28,7 @@ module display_stage
   // Data register
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_valid || !rst_n),
+    .enable      (in_valid || !gate_rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -11,6 +11,7 @@ module input_port
   input  logic                                     clk,
   input  logic                                     control_clk,
   input  logic                                     rst_n,
+  input  logic                                     gate_rst_n,
   input  logic                                     scan_en,
   input  logic [1:0]                               tile_x,
   input  logic                                     tile_y,
@@ -117,7 +118,7 @@ module input_port
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      ((wake_seen && (|asleep)) || !rst_n),
+    .enable      ((wake_seen && (|asleep)) || !gate_rst_n),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
@@ -164,6 +165,7 @@ module input_port
       .clk         (clk),
       .control_clk (control_clk),
       .rst_n       (rst_n),
+      .gate_rst_n  (gate_rst_n),
       .scan_en     (scan_en),
       .may_sleep   (may_sleep[v]),
       .demand      (demand[v]),
@@ -180,6 +182,7 @@ module input_port
       .domain_clk  (domain_clk[v]),
       .control_clk (control_clk),
       .rst_n       (rst_n),
+      .gate_rst_n  (gate_rst_n),
       .scan_en     (scan_en),
       .write       (buffer_write[v]),
       .write_slot  (arrival_slot),

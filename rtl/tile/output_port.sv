@@ -12,6 +12,7 @@ module output_port
   input  logic                               clk,
   input  logic                               control_clk,
   input  logic                               rst_n,
+  input  logic                               gate_rst_n,
   input  logic                               scan_en,
 
   // Configuration
@@ -68,6 +69,7 @@ module output_port
     .clk         (clk),
     .control_clk (control_clk),
     .rst_n       (rst_n),
+    .gate_rst_n  (gate_rst_n),
     .scan_en     (scan_en),
     .may_sleep   (may_sleep),
     .demand      (demand),

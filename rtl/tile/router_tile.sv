@@ -234,13 +234,26 @@ module router_tile
   logic [NUM_PORTS-1:0]   input_control_request;
   logic [NUM_PORTS-1:0]   output_control_request;
   logic [NUM_PORTS-1:0]   control_clk;
+  logic                   gate_rst_n;
+  logic                   gate_enable;
+  logic [NUM_DOMAINS-1:0] ever_on;
 
-  assign may_sleep = {NUM_DOMAINS{cfg_gate_enable}} & ~cfg_ever_on;
+  // The clock-gate enables see the reset and the gating configuration one
+  // cycle late, from flops inside the tile. Their paths from the pins missed
+  // timing against the early clock at the root gates, and the reset lasts
+  // long enough that every gated flop still sees three reset edges.
+  always_ff @(posedge clk) begin
+    gate_rst_n  <= rst_n;
+    gate_enable <= cfg_gate_enable;
+    ever_on     <= cfg_ever_on;
+  end
+
+  assign may_sleep = {NUM_DOMAINS{gate_enable}} & ~ever_on;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_control
     clock_gate u_control_gate (
       .clk         (clk),
-      .enable      (input_control_request[p] || output_control_request[p] || !rst_n),
+      .enable      (input_control_request[p] || output_control_request[p] || !gate_rst_n),
       .test_enable (scan_en),
       .gated_clk   (control_clk[p])
     );
@@ -267,6 +280,7 @@ module router_tile
       .clk             (clk),
       .control_clk     (control_clk[p]),
       .rst_n           (rst_n),
+      .gate_rst_n      (gate_rst_n),
       .scan_en         (scan_en),
       .tile_x          (tile_x),
       .tile_y          (tile_y),
@@ -346,6 +360,7 @@ module router_tile
       .clk              (clk),
       .control_clk      (control_clk[o]),
       .rst_n            (rst_n),
+      .gate_rst_n       (gate_rst_n),
       .scan_en          (scan_en),
       .may_sleep        (may_sleep[NUM_PORTS*NUM_VCS + o]),
       .idle_cycles      (cfg_idle_cycles),
@@ -377,6 +392,7 @@ module router_tile
   display_stage u_display_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .gate_rst_n (gate_rst_n),
     .scan_en   (scan_en),
     .in_valid  (disp_in_valid),
     .in_data   (disp_in_data),

@@ -8,6 +8,7 @@ module sleep_controller
   input  logic                  clk,
   input  logic                  control_clk,
   input  logic                  rst_n,
+  input  logic                  gate_rst_n,
   input  logic                  scan_en,
   input  logic                  may_sleep,
   input  logic                  demand,
@@ -52,7 +53,7 @@ module sleep_controller
   // Root gate
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (!asleep || !rst_n),
+    .enable      (!asleep || !gate_rst_n),
     .test_enable (scan_en),
     .gated_clk   (domain_clk)
   );

@@ -10,6 +10,7 @@ module vc_buffer
   input  logic                  domain_clk,
   input  logic                  control_clk,
   input  logic                  rst_n,
+  input  logic                  gate_rst_n,
   input  logic                  scan_en,
   input  logic                  write,
   input  slot_t                 write_slot,
@@ -63,7 +64,7 @@ module vc_buffer
 
     clock_gate u_slot_gate (
       .clk         (domain_clk),
-      .enable      (write_select[s] || !rst_n),
+      .enable      (write_select[s] || !gate_rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
