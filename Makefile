@@ -2,6 +2,9 @@
 # Makefile  Implementation flow of the Whitbyjet-NOC fabric
 # ============================================================================
 
+SHELL             = /bin/bash
+.SHELLFLAGS       = -o pipefail -c
+
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 NUM_CORES        ?= 4
@@ -13,7 +16,9 @@ STAGES            = synth floorplan place cts route finish
 # on ORFS's command line. DFFHQx4 has no scan twin and stays out.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially: its side products, such as 2_1_floorplan.sdc, have no
+# rule of their own, and a parallel or keep-going make stops on them.
+orfs = $(MAKE) -j 1 -S --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        WORK_HOME=$(CURDIR)/build/$(1) \
        NUM_CORES=$(NUM_CORES) \
@@ -78,10 +83,13 @@ $(addprefix early-,$(BLOCKS)): early-%:
 	signoff run signoff/$*.toml --early $(call results,$*)/3_place.odb
 
 # Slack, worst paths and Vt mix of the placed block at the slow corner
+# (REPORT_STAGE=4_cts for the block with its clock tree)
+REPORT_STAGE ?= 3_place
+
 .PHONY: $(addprefix report-,$(BLOCKS))
 $(addprefix report-,$(BLOCKS)): report-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
-	    CORNERS=slow REPORT_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+	    CORNERS=slow REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -91,5 +99,198 @@ $(addprefix report-,$(BLOCKS)): report-%:
 $(addprefix eco-,$(BLOCKS)): eco-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_PARASITICS_DIR=$(CURDIR)/build/signoff/$*/parasitics
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# Cells coloured by function over each placed block, and its cell density.
+# The first group that matches a cell takes it. KLayout draws, so the
+# pictures need a Python with its module ($PYTHON_EXE).
+PICTURES_DIR   = runs/pictures
+PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+
+router_tile_groups = --group 'clock gates=master:^ICG' \
+                     --group 'north input=^g_input\[0\]' --group 'east input=^g_input\[1\]' \
+                     --group 'south input=^g_input\[2\]' --group 'west input=^g_input\[3\]' \
+                     --group 'local input=^g_input\[4\]' --group 'output ports=^g_output' \
+                     --group 'allocator=^u_switch_allocator' --group 'display stage=^u_display_stage'
+noc_fabric_groups  = --group 'clock gates=master:^ICG' --group 'activity counters=^u_counters' \
+                     --group 'AXI slave=^u_axi_slave' --group 'local retiming=^u_local_' \
+                     --group 'display input=^u_display_' --group 'sideband=^gen_sideband' \
+                     --group 'resets=reset_sync|_rst_n' --group 'port buffers=^(input|output)[0-9]'
+
+.PHONY: pictures
+pictures: $(foreach block,$(BLOCKS),$(PICTURES_DIR)/$(block)_placed.png $(PICTURES_DIR)/$(block)_density.png)
+
+define picture_rules
+$(PICTURES_DIR)/$(1)_placed.png: $(call results,$(1))/3_place.odb scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py $$< $$@ $($(1)_groups)
+
+$(PICTURES_DIR)/$(1)_density.png: $(call results,$(1))/3_place.odb scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --view density $$< $$@
+endef
+$(foreach block,$(BLOCKS),$(eval $(call picture_rules,$(block))))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# make ci runs every part below at once, each with a pinned thread count and
+# a log of its own in build/ci/logs. The tile runs through global placement.
+# The top has no placed tile in CI: its synthesis reads the tile's RTL as a
+# black box, and its floorplan places an abstract of the tile's floorplan.
+CI_DIR       = build/ci
+CI_FUNCTION ?= lock,design,bench
+CI_JOBS      = 12
+CI_THREADS   = 4
+CI_SIGNOFF   = signoff run -j 2
+
+ci_results = $(CI_DIR)/$(1)/results/asap7/$(1)/base
+ci_orfs    = $(MAKE) -j 1 -S --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+             WORK_HOME=$(CURDIR)/$(CI_DIR)/$(1) \
+             NUM_CORES=$(CI_THREADS) \
+             DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+             SKIP_REPORT_METRICS=1 \
+             FABRIC_TILE=rtl \
+             TILE_VIEWS_DIR=$(CURDIR)/$(CI_DIR)/router_tile/views
+
+CI_TILE_PLACED = $(call ci_results,router_tile)/3_3_place_gp.odb
+CI_TOP_NETLIST = $(call ci_results,noc_fabric)/1_2_yosys.v
+CI_TOP_PLAN    = $(call ci_results,noc_fabric)/2_floorplan.odb
+
+# One part, its output in its own log. The log's end is shown on failure.
+#   $(1) part  $(2) command
+define ci_part
+@mkdir -p $(CI_DIR)/logs
+@start=$$(date +%s); \
+if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then \
+    echo "pass  $(1) ($$(( $$(date +%s) - start )) s)"; \
+else \
+    tail -n 25 $(CI_DIR)/logs/$(1).log; \
+    echo "FAIL  $(1) ($$(( $$(date +%s) - start )) s), log in $(CI_DIR)/logs/$(1).log"; \
+    exit 1; \
+fi
+endef
+
+# A check on a bad input, which must fail with the expected message
+#   $(1) case  $(2) command  $(3) message
+define ci_bad_input
+@mkdir -p $(CI_DIR)/logs
+@if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then \
+    echo "FAIL  $(1): the bad input passed, log in $(CI_DIR)/logs/$(1).log"; \
+    exit 1; \
+elif ! grep -q '$(3)' $(CI_DIR)/logs/$(1).log; then \
+    tail -n 25 $(CI_DIR)/logs/$(1).log; \
+    echo "FAIL  $(1): failed without '$(3)', log in $(CI_DIR)/logs/$(1).log"; \
+    exit 1; \
+else \
+    echo "pass  $(1): $$(grep -m 1 '$(3)' $(CI_DIR)/logs/$(1).log)"; \
+fi
+endef
+
+# ci_flow_checks.tcl in the block's flow, one mode a session
+#   $(1) block  $(2) database  $(3) SDC  $(4) mode  $(5) checks  $(6) log name
+ci_checks = $(call ci_orfs,$(1)) run NUM_CORES=1 CORNERS=slow \
+            RUN_SCRIPT=$(CURDIR)/scripts/ci_flow_checks.tcl RUN_LOG_NAME_STEM=$(6) \
+            CHECK_DESIGN=$(CURDIR)/$(2) CHECK_SDC=$(CURDIR)/$(3) CHECK_MODE=$(4) CHECKS='$(5)'
+
+.PHONY: ci ci-parts
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-parts; \
+	status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	echo "make ci: $$(( elapsed / 60 )) min $$(( elapsed % 60 )) s, $$( (( status )) && echo FAIL || echo PASS)"; \
+	exit $$status
+
+ci-parts: $(addprefix ci-function-,$(BLOCKS)) \
+          $(addprefix ci-early-,$(BLOCKS)) \
+          $(addprefix ci-floorplan-,$(BLOCKS)) \
+          ci-checks-router_tile-func ci-checks-router_tile-shift \
+          ci-checks-noc_fabric-func ci-checks-noc_fabric-shift \
+          ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan
+
+# Function
+.PHONY: $(addprefix ci-function-,$(BLOCKS))
+$(addprefix ci-function-,$(BLOCKS)): ci-function-%:
+	$(call ci_part,function-$*,$(CI_SIGNOFF) signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_DIR)/$*_bench)
+
+# Tile through global placement, and its abstract for the top
+.PHONY: ci-tile-floorplan ci-tile-place ci-tile-abstract
+ci-tile-floorplan:
+	$(call ci_part,tile-floorplan,$(call ci_orfs,router_tile) floorplan)
+
+ci-tile-place: ci-tile-floorplan
+	$(call ci_part,tile-place,$(call ci_orfs,router_tile) 3_3_place_gp)
+
+# The abstract is written again only for a newer floorplan, since the top's
+# flow starts over from synthesis on a newer abstract
+CI_TILE_ABSTRACT = $(CI_DIR)/router_tile/views/router_tile.lef
+
+ci-tile-abstract: ci-tile-floorplan
+	$(call ci_part,tile-abstract,test $(CI_TILE_ABSTRACT) -nt $(call ci_results,router_tile)/2_floorplan.odb || \
+	    $(call ci_orfs,router_tile) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	    ABSTRACT_SOURCE=2_floorplan VIEWS_DIR=$(CURDIR)/$(CI_DIR)/router_tile/views)
+
+# Top synthesis and floorplan
+.PHONY: ci-top-synth ci-top-floorplan
+ci-top-synth:
+	$(call ci_part,top-synth,$(call ci_orfs,noc_fabric) $(CURDIR)/$(CI_TOP_NETLIST))
+
+ci-top-floorplan: ci-top-synth ci-tile-abstract
+	$(call ci_part,top-floorplan,$(call ci_orfs,noc_fabric) floorplan)
+
+# Constraints, endpoints, macros and supplies. OpenSTA passes no clock
+# through a clock gate whose SE is held at 1, so in shift mode the
+# registers behind the gates look unconstrained: shift is held to its
+# names alone.
+.PHONY: ci-checks-router_tile-func ci-checks-router_tile-shift ci-checks-noc_fabric-func ci-checks-noc_fabric-shift
+ci-checks-router_tile-func: ci-tile-place
+	$(call ci_part,checks-router_tile-func,$(call ci_checks,router_tile,$(CI_TILE_PLACED),constraints/router_tile.func.sdc,func,sdc endpoints macros supply,checks_func))
+
+ci-checks-router_tile-shift: ci-tile-place
+	$(call ci_part,checks-router_tile-shift,$(call ci_checks,router_tile,$(CI_TILE_PLACED),constraints/router_tile.shift.sdc,shift,sdc,checks_shift))
+
+# The top's endpoints wait for the tile's timing view, which CI lacks
+ci-checks-noc_fabric-func: ci-top-floorplan
+	$(call ci_part,checks-noc_fabric-func,$(call ci_checks,noc_fabric,$(CI_TOP_PLAN),constraints/noc_fabric.func.sdc,func,sdc macros supply,checks_func))
+
+ci-checks-noc_fabric-shift: ci-top-floorplan
+	$(call ci_part,checks-noc_fabric-shift,$(call ci_checks,noc_fabric,$(CI_TOP_PLAN),constraints/noc_fabric.shift.sdc,shift,sdc,checks_shift))
+
+# Early sign-off of the constraints and taps
+.PHONY: $(addprefix ci-early-,$(BLOCKS))
+ci-early-router_tile: ci-tile-place
+	$(call ci_part,early-router_tile,$(CI_SIGNOFF) signoff/router_tile.toml --early $(CI_TILE_PLACED) --out $(CI_DIR)/router_tile_early)
+
+ci-early-noc_fabric: ci-top-synth
+	$(call ci_part,early-noc_fabric,$(CI_SIGNOFF) signoff/noc_fabric.toml --early $(CI_TOP_NETLIST) --out $(CI_DIR)/noc_fabric_early)
+
+# Floorplan rules
+.PHONY: $(addprefix ci-floorplan-,$(BLOCKS))
+ci-floorplan-router_tile: ci-tile-place
+	$(call ci_part,floorplan-router_tile,$(PYTHON) scripts/check_floorplan.py --block router_tile $(CI_TILE_PLACED))
+
+ci-floorplan-noc_fabric: ci-top-floorplan
+	$(call ci_part,floorplan-noc_fabric,$(PYTHON) scripts/check_floorplan.py --block noc_fabric $(CI_TOP_PLAN))
+
+# Bad inputs under tests/cases
+.PHONY: ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan
+ci-bad-unconstrained: ci-tile-place
+	$(call ci_bad_input,bad-unconstrained,$(call ci_checks,router_tile,$(CI_TILE_PLACED),tests/cases/flow/router_tile_unconstrained.sdc,func,endpoints,bad_unconstrained),FAIL  endpoints)
+
+ci-bad-unmatched: ci-tile-place
+	$(call ci_bad_input,bad-unmatched,$(call ci_checks,router_tile,$(CI_TILE_PLACED),tests/cases/flow/router_tile_unmatched.sdc,func,sdc,bad_unmatched),FAIL  sdc names)
+
+ci-bad-macros:
+	$(call ci_bad_input,bad-macros,$(call ci_checks,router_tile,tests/cases/flow/misplaced_macros.def,,func,macros,bad_macros) \
+	    CHECK_LEFS=$(CURDIR)/tests/cases/flow/spare_block.lef,FAIL  macros)
+
+ci-bad-supply:
+	$(call ci_bad_input,bad-supply,$(call ci_checks,router_tile,tests/cases/flow/floating_supply.def,,func,supply,bad_supply),FAIL  supply pins)
+
+ci-bad-floorplan:
+	$(call ci_bad_input,bad-floorplan,$(PYTHON) scripts/check_floorplan.py --block router_tile tests/cases/floorplan/router_tile_bad_pins.def,FAIL  pin sides)
 
 -include model/model.mk

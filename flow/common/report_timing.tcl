@@ -3,14 +3,17 @@
 # ============================================================================
 
 # One session serves one corner (CORNERS names it), with the functional
-# constraints as sign-off reads them.
+# constraints as sign-off reads them. From the clock tree stage on, the
+# clocks propagate and the port budgets count from the built tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+set tree_built [expr {[string index $::env(REPORT_STAGE) 0] >= 4}]
+set ::clock_tree_built $tree_built
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(FLOW_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC_FILE)
 
 set report_file $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_$::env(CORNERS).rpt
 set report [open $report_file w]
@@ -58,7 +61,46 @@ dict for {flavour count} $counts {
     puts $report [format "%-4s %6d cells  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 puts $report ""
-report_design_area
+puts $report [format "%d instances, %d standard cells" [llength [[ord::get_db_block] getInsts]] $total]
+
+# Clock tree
+# Insertion delay and spread at the register clock pins, and the enables of
+# the clock gates, which are timed against the gates' early clock
+if {$tree_built} {
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            lappend arrivals {*}[dict values $corners]
+        }
+    }
+    puts $report [format "\nregister clock arrival: min %.1f ps, mean %.1f ps, max %.1f ps over %d pins" \
+        [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [mean_clock_arrival core_clk] \
+        [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]] [llength $arrivals]]
+
+    set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+    puts $report "\nclock-gate enables ([llength $enables] gates)"
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $side -to $enables -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+        set failing 0
+        foreach path_end $paths {
+            if {[$path_end slack] < 0} { incr failing }
+        }
+        puts $report [format "%-5s worst %7.1f ps, %d failing" $check [sta::time_sta_ui [[lindex $paths 0] slack]] $failing]
+        if {$side eq "max"} {
+            foreach path_end [lrange $paths 0 9] {
+                puts $report [format "%7.1f  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+                    [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+            }
+        }
+    }
+}
 close $report
 puts [exec cat $report_file]
+report_design_area
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+if {$tree_built} {
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    report_checks -path_delay max -to $enables -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -digits 1 -format full_clock_expanded
+}

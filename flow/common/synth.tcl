@@ -30,6 +30,12 @@ if {$::env(SYNTH_HIERARCHICAL)} {
     # equal function in separate instances are not merged into one.
     synth -run :fine
     convert_liberty_areas
+
+    # A black box has no Liberty area, and keep_hierarchy stops on a module
+    # without a cost. Its cost counts only into the module above it.
+    foreach name [env_var_or_empty SYNTH_BLACKBOXES] {
+        rtlil::set_attr -mod -uint $name gate_cost_equivalent 0
+    }
     keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
     synth -flatten -run coarse:fine {*}$synth_arguments
 } else {
@@ -41,6 +47,19 @@ chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
+
+# Black-box instances keep the parameters of the RTL, which OpenROAD's
+# netlist reader rejects
+foreach name [env_var_or_empty SYNTH_BLACKBOXES] {
+    set cells [tee -q -s result.string dump t:$name]
+    set parameters {}
+    foreach {match parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+        lappend parameters $parameter
+    }
+    foreach parameter [lsort -unique $parameters] {
+        setparam -unset $parameter t:$name
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Technology mapping

@@ -13,19 +13,32 @@ export DESIGN_NICKNAME = noc_fabric
 # ----------------------------------------------------------------------------
 # Router tile views
 # ----------------------------------------------------------------------------
-TILE_VIEWS_DIR          = $(PROJECT_ROOT)/build/router_tile/views
+# FABRIC_TILE = rtl serves CI, which has no placed tile: synthesis reads the
+# tile's RTL as a black box, and the floorplan takes an abstract written
+# from the tile's floorplan. No stage can time the tile then.
+FABRIC_TILE            ?= views
+TILE_VIEWS_DIR         ?= $(PROJECT_ROOT)/build/router_tile/views
 export ADDITIONAL_LEFS  = $(TILE_VIEWS_DIR)/router_tile.lef
+ifeq ($(FABRIC_TILE),rtl)
+export SYNTH_BLACKBOXES = router_tile
+TILE_SOURCES            = $(PROJECT_ROOT)/rtl/tile/tile_pkg.sv \
+                          $(filter-out %/tile_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv)))
+else
 export ADDITIONAL_LIBS  = $(TILE_VIEWS_DIR)/router_tile_slow.lib
+TILE_SLOW_LIB           = $(TILE_VIEWS_DIR)/router_tile_slow.lib
+TILE_FAST_LIB           = $(TILE_VIEWS_DIR)/router_tile_fast.lib
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# The tile's RTL stays out: the tile enters as the Liberty cell of its
-# placed view, which the reader takes as an external module. Its RTL would
-# become a black box that carries the tile's parameters, which the Liberty
-# cell lacks.
+# Outside CI the tile's RTL stays out: the tile enters as the Liberty cell
+# of its placed view, which the reader takes as an external module. Its RTL
+# would become a black box that carries the tile's parameters, which the
+# Liberty cell lacks.
 export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/lib/noc_pkg.sv \
                             $(filter-out %/noc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))) \
+                            $(TILE_SOURCES) \
                             $(sort $(wildcard $(PROJECT_ROOT)/rtl/fabric/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(FLOW_COMMON_DIR)/synth.tcl
@@ -44,8 +57,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n
 
 export CORNERS            = slow fast
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS_DIR)/router_tile_slow.lib
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS_DIR)/router_tile_fast.lib
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
@@ -61,10 +74,12 @@ export FABRIC_CHANNEL     = 9.9
 export FABRIC_STRIP       = 10.0
 export FABRIC_EAST_MARGIN = 4.0
 export FABRIC_MARGIN      = 1.08
+ifneq ($(TILE_SIDE),)
 export DIE_AREA  = 0 0 \
     $(shell awk 'BEGIN { printf "%.3f %.3f", $(FABRIC_WEST_COLUMN) + 4 * $(TILE_SIDE) + 3 * $(FABRIC_CHANNEL) + $(FABRIC_EAST_MARGIN), 2 * $(FABRIC_STRIP) + 2 * $(TILE_SIDE) + $(FABRIC_CHANNEL) }')
 export CORE_AREA = $(FABRIC_MARGIN) $(FABRIC_MARGIN) \
     $(shell awk 'BEGIN { printf "%.3f %.3f", $(FABRIC_WEST_COLUMN) + 4 * $(TILE_SIDE) + 3 * $(FABRIC_CHANNEL) + $(FABRIC_EAST_MARGIN) - $(FABRIC_MARGIN), 2 * $(FABRIC_STRIP) + 2 * $(TILE_SIDE) + $(FABRIC_CHANNEL) - $(FABRIC_MARGIN) }')
+endif
 
 # The tile array, not the cell area, sets the die: the top's own cells fill
 # only a part of the west column, strips and channels.
