@@ -62,13 +62,17 @@ $(TILE_VIEWS) &: $(call results,router_tile)/3_place.odb flow/common/write_views
 $(call results,router_tile)/3_place.odb:
 	$(call orfs,router_tile) place
 
+# Each flop grows by 0.0729 um2 when scan swaps it for its SDFH twin
+SCAN_FLOP_GROWTH = 0.0729
+
 # Core side of the tile from the first synthesis: sqrt(area / 0.54), rounded
 # up to the row height of 0.27 um
 .PHONY: tile-side
 tile-side:
-	@awk '/Chip area/ { area = $$NF } END { if (!area) exit 1; \
+	@awk '/DFFHQN/ { flops += $$1 } /Chip area/ { area = $$NF } END { if (!area || !flops) exit 1; \
+	    area += flops * $(SCAN_FLOP_GROWTH); \
 	    side = sqrt(area / 0.54); rows = int(side / 0.27); if (rows * 0.27 < side) rows++; \
-	    printf "cell area %.1f um2, TILE_CORE_SIDE = %.2f\n", area, rows * 0.27 }' \
+	    printf "cell area with scan %.1f um2, TILE_CORE_SIDE = %.2f\n", area, rows * 0.27 }' \
 	    build/router_tile/reports/asap7/router_tile/base/synth_stat.txt
 
 # ----------------------------------------------------------------------------

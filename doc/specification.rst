@@ -426,6 +426,28 @@ more cycle to count its credits makes it seven. D = 2 covers neither, and
 D = 3 covers only the five-cycle loops. D = 4 is chosen. It covers a loop of
 up to eight cycles, which leaves one cycle for a later allocator stage.
 
+The first synthesis counted both depths. Yosys with the slow RVT library,
+before scan, gave the following sizes.
+
+========= ========== ============ ==================== ============
+Depth     Cells      Flip-flops   Behind a clock gate  Area
+========= ========== ============ ==================== ============
+D = 3     16,282     6,041        97.6%                3,349 um2
+D = 4     20,385     7,542        97.8%                4,154 um2
+========= ========== ============ ==================== ============
+
+D = 4 is the only depth that meets the throughput rule, and it is also the
+one nearer the planned 25,600 cells. The flow's synthesis for speed (three
+threshold voltages) gives 22,815 cells at D = 4, and the placed tile with
+scan and its repair buffers has about 25,300. That measured size is the
+tile's planned size from here on. No logic was added or removed to move it.
+
+The top's own logic (AXI slave, configuration, 56 activity counters of 32
+bits, local-port retiming, display input stages, resets) counts about 15,500
+cells in the same Yosys count and 22,985 in the flow's synthesis, above the
+planned 11,800. The counters take about 11,300 of the 15,500. These
+measured figures replace the planned one.
+
 4.2 Clock budget
 ----------------
 
@@ -449,7 +471,10 @@ Clock gating                at least 85% of flip-flops behind a gate
 4.3 Floorplan
 -------------
 
-The tile is square and sized from its cell area at 54% utilization. Each mesh
+The tile is square and sized from its cell area at 54% utilization, with
+every flip-flop counted as its scan twin: sqrt(4,353.9 / 0.54) = 89.79 um,
+rounded up to the row height, gives a core of 89.91 um and a die of
+92.07 um with a margin of four rows for pins and end caps. Each mesh
 port has its pins on its own edge, with its input buffers and output register
 in a band along that edge. The allocator, credit counters and crossbar sit in
 the centre. The local port shares the south edge with the south port, the

@@ -9,5 +9,9 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+
+# Buffers added by placement and repair join the supplies now, not only at
+# the final stage
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max

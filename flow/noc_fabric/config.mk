@@ -94,9 +94,10 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # Full scan
-# The scan step sets SCAN_REPLACE_TCL (flop swap, sourced by floorplan.tcl)
-# and stitches its chains by location in POST_GLOBAL_PLACE_TCL.
-export SCAN_REPLACE_TCL   ?=
+# Flops become their SDFH twins after the floorplan (sourced by
+# floorplan.tcl) and are stitched by location after global placement
+export SCAN_REPLACE_TCL      = $(FLOW_COMMON_DIR)/scan_insert.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -41,10 +41,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core side is sqrt(cell area / 0.54) of the first synthesis, rounded up
-# to the row height ('make tile-side' prints it). The die adds a margin of
-# four rows on every side for the pins and end caps.
-export TILE_CORE_SIDE ?= 83.97
+# The core side is sqrt(cell area / 0.54) of the synthesized tile with its
+# flops grown to scan flops, rounded up to the row height ('make tile-side'
+# prints it). The die adds a margin of four rows on every side for the pins
+# and end caps.
+export TILE_CORE_SIDE ?= 89.91
 export TILE_MARGIN     = 1.08
 export TILE_SIDE       = $(shell awk 'BEGIN { printf "%.2f", $(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN) }')
 export DIE_AREA        = 0 0 $(TILE_SIDE) $(TILE_SIDE)
@@ -62,9 +63,10 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 
 # Full scan
-# The scan step sets SCAN_REPLACE_TCL (flop swap, sourced by floorplan.tcl)
-# and stitches its chains by location in POST_GLOBAL_PLACE_TCL.
-export SCAN_REPLACE_TCL  ?=
+# Flops become their SDFH twins after the floorplan (sourced by
+# floorplan.tcl) and are stitched by location after global placement
+export SCAN_REPLACE_TCL      = $(FLOW_COMMON_DIR)/scan_insert.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
