@@ -166,13 +166,20 @@ module axi_slave
     end
   end
 
+  // The AXI clock stops while both resets are asserted, so the synchronous
+  // reset cannot clear a pending response then. The synchronized reset,
+  // asserted asynchronously, masks it at the port instead.
+  logic bvalid_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bvalid <= 1'b0;
+      bvalid_held <= 1'b0;
     end else begin
-      bvalid <= write_go || (bvalid && !bready);
+      bvalid_held <= write_go || (bvalid && !bready);
     end
   end
+
+  assign bvalid = bvalid_held && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,13 +334,17 @@ module axi_slave
     end
   end
 
+  logic rvalid_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rvalid <= 1'b0;
+      rvalid_held <= 1'b0;
     end else begin
-      rvalid <= read_done || (rvalid && !rready);
+      rvalid_held <= read_done || (rvalid && !rready);
     end
   end
+
+  assign rvalid = rvalid_held && rst_n;
 
   clock_gate u_data_gate (
     .clk         (clk),
