@@ -143,10 +143,10 @@ $(foreach block,$(BLOCKS),$(eval $(call picture_rules,$(block))))
 # The top has no placed tile in CI: its synthesis reads the tile's RTL as a
 # black box, and its floorplan places an abstract of the tile's floorplan.
 CI_DIR       = build/ci
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 CI_JOBS      = 12
 CI_THREADS   = 4
-CI_SIGNOFF   = signoff run -j 2
+CI_SIGNOFF   = signoff run -j 3
 
 ci_results = $(CI_DIR)/$(1)/results/asap7/$(1)/base
 ci_orfs    = $(MAKE) -j 1 -S --no-print-directory -C $(FLOW_HOME) \
@@ -207,7 +207,7 @@ ci:
 	echo "make ci: $$(( elapsed / 60 )) min $$(( elapsed % 60 )) s, $$( (( status )) && echo FAIL || echo PASS)"; \
 	exit $$status
 
-ci-parts: $(addprefix ci-function-,$(BLOCKS)) \
+ci-parts: ci-model $(addprefix ci-function-,$(BLOCKS)) \
           $(addprefix ci-early-,$(BLOCKS)) \
           $(addprefix ci-floorplan-,$(BLOCKS)) \
           ci-checks-router_tile-func ci-checks-router_tile-shift \
@@ -218,6 +218,11 @@ ci-parts: $(addprefix ci-function-,$(BLOCKS)) \
 .PHONY: $(addprefix ci-function-,$(BLOCKS))
 $(addprefix ci-function-,$(BLOCKS)): ci-function-%:
 	$(call ci_part,function-$*,$(CI_SIGNOFF) signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_DIR)/$*_bench)
+
+# Reference model: its own tests, and the bench data it generated
+.PHONY: ci-model
+ci-model:
+	$(call ci_part,model,$(PYTHON) model/test_noc_model.py && $(PYTHON) model/noc_model.py --check tests/cases/bench)
 
 # Tile through global placement, and its abstract for the top
 .PHONY: ci-tile-floorplan ci-tile-place ci-tile-abstract

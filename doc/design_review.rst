@@ -5,8 +5,9 @@ Whitbyjet-NOC plan review
 The plan was reviewed against the statement of work before design started,
 and a second set of cases was worked through it later. Each row below gives a
 failing case that held for the plan, its severity, the fix now in the
-specification, and the test or run that covers it. A cover that has not run
-yet is marked as planned.
+specification, and the test or run that covers it. A bench run is a run of
+the project testbench on the RTL, and a cover that has not run yet is
+marked so.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -25,63 +26,70 @@ yet is marked as planned.
      - An output domain has demand while any VC front routed to it, a grant
        to it or its own register holds a flit. A grant is given only for an
        edge at which the output is open.
-     - bench run wake (planned); cycle-level protocol model
+     - bench run wake, at IDLE_CYCLES 0, 1 and 15, passes; the cycle-level
+       protocol model reaches the case and passes
    * - DR-2
      - With D = 3 and a seven-cycle local credit loop, two classes carry
        0.857 flit per cycle, short of one.
      - serious
      - D = 4, and 2D covers the longest credit loop (specification 4.1).
-     - bench run stream, link_flits_per_kcycle (planned)
+     - bench run stream: 1,000 flits per 1,000 cycles on the measured
+       links, 800 for one class alone
    * - DR-3
      - After a core reset alone, the fabric's outbound credit counter either
        overflows the agent or never recovers its credits.
      - serious
      - Both directions of a local link restart from zero credits, and each
        receiver hands out its credits once link up rises.
-     - bench run reset_core (planned)
+     - bench run reset_core, with the agent's receive VC full, passes
    * - DR-4
      - The display bus has no way to refuse beats during a core reset, so
        beats are dropped without a sign.
      - serious
      - ``disp{r}_link_up`` is low during the reset, ``disp{r}_out_valid`` is
        held low and beats in flight are discarded.
-     - bench run reset_core (planned)
+     - bench run reset_core, display scoreboard, passes
    * - DR-5
      - Forcing the divider at every core reset glitches or stretches the AXI
        clock while the AXI domain is live.
      - serious
      - The divider runs freely through a reset of one domain alone.
-     - bench run reset_core, divider_phase assertion (planned)
+     - bench run reset_core, a core reset in each divider phase with the
+       divider_phase assertion, passes
    * - DR-6
      - A synchronous reset does not reach a flip-flop behind a closed gate,
        so a phantom flit can leave after reset.
      - serious
      - The reset opens every clock gate and lasts at least four cycles.
-     - bench run pulse, from random starts in gate simulation (planned)
+     - bench run pulse passes on the RTL; the random starts of gate
+       simulation are not run yet
    * - DR-7
      - A 25,600-cell tile does not fit an 80 um square at 54% utilization.
      - serious
      - The tile is sized from its cell area, about 87 um.
-     - utilization of the first placed tile (planned)
+     - run r05: 55.9% placed in a core of 89.91 um, sized with the scan
+       flops
    * - DR-8
      - With 13% of flip-flops clocked every cycle, idle power exceeds 15% of
        full load.
      - serious
      - Only credit counters, credit return and wake registers and two bits per
        domain are clocked every cycle.
-     - share of ungated flip-flops in the netlist; power ratios (planned)
+     - 191 of 7,569 flip-flops ungated in the tile's RTL count (97.5%
+       gated); power ratios not measured yet
    * - DR-9
      - A 69-bit slot cannot hold both routes of queued single-flit heads.
      - minor
      - Slots are 72 bits.
-     - bench run wake, three single-flit packets in one blocked VC (planned)
+     - bench run wake, three single-flit packets in one blocked VC, checked
+       by delivery (the next-hop route is not visible at the ports)
    * - DR-10
      - At half the period per side the tile may deliver ``disp_out`` too late
        for the top's 500 ps output budget.
      - minor
      - The display register sits near the tile's east edge and is driven
        within 250 ps.
-     - flat timing of ``disp{r}_out`` at the slow corner (planned)
+     - flat timing of ``disp{r}_out`` at the slow corner, not run yet
    * - DR-11
      - A flit queued behind a blocked head wakes its output on arrival. The
        output sleeps while the flit is not a front, and a rule that only
@@ -89,7 +97,9 @@ yet is marked as planned.
      - serious
      - A VC front routed to an output is demand that wakes the output, not
        only demand that holds it open.
-     - bench run wake (planned); cycle-level protocol model
+     - bench run wake (a flit behind a blocked head whose output slept)
+       passes; the cycle-level model finds the fault when VC fronts are
+       left out of output demand
    * - DR-12
      - A bypassed flit crosses to its output in the same cycle as a granted
        flit of another VC of the same input, and one crossbar lane carries
@@ -97,21 +107,23 @@ yet is marked as planned.
      - serious
      - The bypass register is the front of its VC and goes through the
        allocator, so each input sends at most one flit per cycle.
-     - cycle-level protocol model with two VCs; bench run wake (planned)
+     - cycle-level protocol model with two VCs passes; bench run wake
+       passes
    * - DR-13
      - After a core reset in mid-packet, an agent resumes with the rest of
        the packet, which has no head and no route.
      - serious
      - A low link ends every packet in both directions. The sender restarts
        with a head flit and the receiver discards its partial packet.
-     - bench run reset_core (planned)
+     - bench run reset_core, a packet cut after two flits, passes
    * - DR-14
      - Asserting both resets while the AXI bus runs sets the divider at an
        arbitrary phase, and two AXI edges can come 909 ps apart.
      - serious
      - While both resets are asserted the divider is held at its blocking
        value, which can lengthen an AXI period but never shorten it.
-     - bench run reset_axi, both resets with the master running (planned)
+     - bench run reset_axi, both resets with the master running, passes;
+       it found a stale AXI response after both resets, now masked
    * - DR-15
      - An added allocator stage or a registered local credit lengthens the
        local loop to eight or nine cycles, beyond what D = 4 covers for two
@@ -119,7 +131,8 @@ yet is marked as planned.
      - serious
      - Local credits pass the top without a register, so the local loop is
        five cycles, and D = 4 leaves room for one added stage.
-     - bench run stream on a local link (planned)
+     - bench run stream into and out of a local port: 1,000 flits per
+       1,000 cycles
    * - DR-16
      - The per-port gate closes when the port goes idle, so the idle
        counters stop and the domains never sleep. A credit pulse behind it
@@ -127,4 +140,5 @@ yet is marked as planned.
      - serious
      - The per-port gate stays open while any sleepable domain of the port is
        awake. Credit return registers are clocked every cycle.
-     - bench runs wake and idle, WAKE counter and power ratio (planned)
+     - bench run latency compares every WAKE counter with the model;
+       idle power ratio not measured yet

@@ -29,8 +29,9 @@ proc driving_register {net} {
     utl::error FLW 910 "No register drives [$net getName] through single-input cells."
 }
 
-# An exclusive placement fence, snapped to the site and row grid
-proc create_fence {name box instances} {
+# A placement fence, snapped to the site and row grid. An exclusive one
+# keeps every other cell out; an inclusive one only keeps its own cells in.
+proc create_fence {name box instances {type EXCLUSIVE}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set row    [lindex [$block getRows] 0]
@@ -48,7 +49,7 @@ proc create_fence {name box instances} {
     set top    [expr {$base_y + int(floor((round($top * $dbu) - $base_y) / double($step_y))) * $step_y}]
 
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     odb::dbBox_create $region $left $bottom $right $top
     set group [odb::dbGroup_create $region $name]
     foreach instance $instances {

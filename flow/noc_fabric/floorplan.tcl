@@ -36,24 +36,6 @@ foreach tile $tiles {
 }
 
 # ----------------------------------------------------------------------------
-# West column
-# ----------------------------------------------------------------------------
-# The AXI slave and the activity counters stand in the west column beside
-# the AXI pins, and keep the channels between the tiles for the links.
-source $::env(FLOW_COMMON_DIR)/procs.tcl
-
-set west_cells {}
-foreach instance [$block getInsts] {
-    if {[string match u_counters* [$instance getName]] || [string match u_axi_slave* [$instance getName]]} {
-        lappend west_cells $instance
-    }
-}
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-create_fence west_column \
-    [list 1.5 1.5 [expr {$::env(FABRIC_WEST_COLUMN) - 1.0}] [expr {$die_top - 1.5}]] \
-    $west_cells
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 source $::env(FABRIC_PINS_TCL)

@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 30 ps setup
+uncertainty. Placement figures use ideal clocks. No run has reached routing
+yet, so overflow and DRC columns are empty.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Block
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, cells
+   * - r01
+     - 1ae8aa0
+     - router_tile
+     - placement, no scan
+     - -0.5
+     - -3.9
+     - +24.5
+     - --
+     - --
+     - 3,804 um2 synthesized, 24,658 cells, 55.4%
+   * - r02
+     - bd94f23
+     - router_tile
+     - clock tree, no scan
+     - -81.4
+     - -6,086.7
+     - +8.0
+     - --
+     - --
+     - 28,515 cells, 62%
+   * - r03
+     - bd94f23
+     - router_tile
+     - placement, scan, 89.91 um core
+     - -2.1
+     - -7.8
+     - ideal clocks
+     - --
+     - --
+     - 25,255 cells, 55.7%
+   * - r04
+     - dcbbba1
+     - noc_fabric
+     - placement, no scan
+     - +18.9
+     - 0
+     - +5.8
+     - --
+     - --
+     - 33,053 cells of its own, 16.8%
+   * - r05
+     - 070f294
+     - router_tile
+     - placement, scan
+     - -1.2
+     - -18.9
+     - +11.9
+     - --
+     - --
+     - 4,522 um2, 25,314 cells, 55.9%
