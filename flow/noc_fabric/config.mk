@@ -52,9 +52,10 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export SYNTH_HIERARCHICAL = 1
 
-# The reset stage beside each tile and the west column's own are equal
-# registers, which synthesis would merge into one
-export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n
+# The reset stage beside each tile and the west column's own, and the two
+# copies of each display row's link status, are equal registers, which
+# synthesis would merge into one
+export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n east_link_up
 
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)

@@ -8,6 +8,7 @@ module display_input (
   input  logic         link_rst_n,
   input  logic         scan_en,
   output logic         link_up,
+  output logic         east_link_up,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   output logic         out_valid,
@@ -22,6 +23,16 @@ module display_input (
       link_up <= 1'b0;
     end else begin
       link_up <= rst_n;
+    end
+  end
+
+  // A copy of the link status for the row's east edge, where it holds
+  // disp_out_valid low. One register cannot reach both die edges in a cycle.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      east_link_up <= 1'b0;
+    end else begin
+      east_link_up <= rst_n;
     end
   end
 

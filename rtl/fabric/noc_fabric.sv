@@ -298,6 +298,7 @@ module noc_fabric
   logic     [NUM_ROWS-1:0][NUM_COLUMNS-1:0]              display_valid;
   logic     [NUM_ROWS-1:0][NUM_COLUMNS-1:0][127:0]       display_data;
   logic     [NUM_ROWS-1:0]                               display_last_valid;
+  logic     [NUM_ROWS-1:0]                               display_east_link_up;
 
   // Configuration and events of each router
   logic     [NUM_ROUTERS-1:0]                            cfg_gate_enable;
@@ -612,34 +613,36 @@ module noc_fabric
   // ==========================================================================
 
   display_input u_display_r0 (
-    .clk        (clk),
-    .rst_n      (west_rst_n),
-    .link_rst_n (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .link_up    (disp0_link_up),
-    .in_valid   (disp0_in_valid),
-    .in_data    (disp0_in_data),
-    .out_valid  (display_valid[0][0]),
-    .out_data   (display_data[0][0])
+    .clk          (clk),
+    .rst_n        (west_rst_n),
+    .link_rst_n   (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .link_up      (disp0_link_up),
+    .east_link_up (display_east_link_up[0]),
+    .in_valid     (disp0_in_valid),
+    .in_data      (disp0_in_data),
+    .out_valid    (display_valid[0][0]),
+    .out_data     (display_data[0][0])
   );
 
   display_input u_display_r1 (
-    .clk        (clk),
-    .rst_n      (west_rst_n),
-    .link_rst_n (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .link_up    (disp1_link_up),
-    .in_valid   (disp1_in_valid),
-    .in_data    (disp1_in_data),
-    .out_valid  (display_valid[1][0]),
-    .out_data   (display_data[1][0])
+    .clk          (clk),
+    .rst_n        (west_rst_n),
+    .link_rst_n   (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .link_up      (disp1_link_up),
+    .east_link_up (display_east_link_up[1]),
+    .in_valid     (disp1_in_valid),
+    .in_data      (disp1_in_data),
+    .out_valid    (display_valid[1][0]),
+    .out_data     (display_data[1][0])
   );
 
   // The last stage of each row drives the east edge directly. Its valid is
   // masked with link up, so beats still in the row when the reset pin falls
   // never leave it.
-  assign disp0_out_valid = display_last_valid[0] & disp0_link_up;
-  assign disp1_out_valid = display_last_valid[1] & disp1_link_up;
+  assign disp0_out_valid = display_last_valid[0] & display_east_link_up[0];
+  assign disp1_out_valid = display_last_valid[1] & display_east_link_up[1];
 
   // ==========================================================================
   // Router tiles
