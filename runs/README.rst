@@ -70,3 +70,23 @@ yet, so overflow and DRC columns are empty.
      - --
      - --
      - 4,522 um2, 25,314 cells, 55.9%
+   * - r06
+     - 070f294
+     - noc_fabric
+     - detailed placement failed (DPL-0036), west-column fence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16,596 instances in the fence
+   * - r07
+     - 2739a43
+     - noc_fabric
+     - placement, scan
+     - -35.5
+     - -154.5
+     - +12.6
+     - --
+     - --
+     - 33,953 cells of its own, 17.8%, die 421.98 x 214.04 um

@@ -24,33 +24,42 @@ recorded in [runs/](runs/README.rst).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile, placed, slow corner, 5% OCV | 909 ps | WNS -1.2 ps, TNS -18.9 ps | r05, 070f294 |
-| Core clock, top, placed, slow corner, 5% OCV | 909 ps | TOP_WNS | r06, TOP_COMMIT |
-| Timing after clock tree, tile | met | -81.4 ps (trial before the reset fix) | r02, bd94f23 |
-| Buffered hop latency | at most 5 cycles | 3 | bench latency, BENCH_COMMIT |
-| Bypass hop latency | at most 3 cycles | 3 | bench latency, BENCH_COMMIT |
-| Display bus, edge to edge | at most 7 cycles | 5 | bench latency, BENCH_COMMIT |
-| Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, BENCH_COMMIT |
+| Core clock, top, placed, slow corner, 5% OCV | 909 ps | WNS -35.5 ps, TNS -154.5 ps | r07, 2739a43 |
+| Timing after clock tree, tile | met | -81.4 ps (trial tree before the reset fix) | r02, bd94f23 |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 17 of 30, 13 of 20 | signoff mutants, 96c2f88 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 12 of 20 | signoff mutants, 96c2f88 |
+| Buffered hop latency | at most 5 cycles | 3 | bench latency, 96c2f88 |
+| Bypass hop latency | at most 3 cycles | 3 | bench latency, 96c2f88 |
+| Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 96c2f88 |
+| Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 96c2f88 |
 | Tile utilization | 54% | 55.9% placed (core 89.91 um) | r05, 070f294 |
-| Channels between tiles | at most 10 um | 9.9 um | r06, TOP_COMMIT |
-| SLVT share | at most 32% of cells | tile 10.3%, top TOP_SLVT | r05, r06 |
+| Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
+| SLVT share | at most 32% of cells | tile 10.3%, top 11.2% (placed) | r05, r07 |
 | Flops behind clock gates | at least 85% | 97.5% (tile RTL count) | specification 2.8, 070f294 |
 | Idle power | at most 15% of full load | not measured | open |
 | Two ports at half injection | at most 35% of full load | not measured | open |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | not measured | open |
-| Tile cells | 25,600 planned | 22,815 synthesized, 25,314 placed | r05 |
-| Top's own cells | 11,800 planned | 22,985 synthesized (flow) | r06 |
+| Tile cells | 25,600 planned | 22,815 synthesized, 25,314 placed | r05, 070f294 |
+| Top's own cells | 11,800 planned | 33,953 placed with scan and repair buffers | r07, 2739a43 |
 
 ## Closed and open
 
 Closed: the specification and interface, the protocol models, the reference
-model, the whole RTL at full size, the testbench at both levels, D = 4 chosen
-by the throughput rule, full scan in the flow, and placement of both levels
-within 5% of the period.
+model, the whole RTL at full size, the testbench at both levels (`signoff run
+--only lock,design,bench` passes for router_tile and noc_fabric at 96c2f88
+and again at 2739a43), D = 4 chosen by the throughput rule, full scan in the
+flow (4 chains in the tile, 36 at the top), the four-state reset simulation
+(`scripts/reset_xcheck.py`, 61 control outputs known from cycle 4 after
+reset), and placement of both levels within 5% of the period.
 
 Open, each with its figure in `signoff/pending` or above:
 
+- mutants below the bar at both levels (figures above); the survivors need
+  better tests;
 - clock trees of both levels (input pins into early-clocked registers missed
   by about 76 ps in the tile's trial tree);
+- the activity counters spread into the channels between the tiles, because
+  a fence in the west column failed to legalize (r06);
 - routing, GDS, DRC and LVS;
 - the power ratios, IR maps and flat timing across the hierarchy;
 - coverage and the release of the RTL.
