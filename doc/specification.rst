@@ -284,7 +284,11 @@ asleep       when asleep: 0 if wake_seen is 1 or the domain may not sleep;
 
 A domain may sleep when GATE_EN is 1 and its EVER_ON bit is 0. The idle count
 restarts whenever the domain has demand or wake_seen, and with IDLE_CYCLES at
-0 a domain sleeps after one idle cycle.
+0 a domain sleeps after one idle cycle. The idle count sits behind the port's
+control gate, so it is kept, not counted, while the port's sleepable domains
+are all asleep. A domain that becomes sleepable through a configuration
+change can therefore sleep after fewer than IDLE_CYCLES further idle cycles.
+That never loses a flit, because sleep still needs a cycle without demand.
 
 ================== ===========================================================
 Domain             Demand

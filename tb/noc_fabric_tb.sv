@@ -499,6 +499,21 @@ module noc_fabric_tb;
     end
   end
 
+  // Cycle of the last flit taken and given on each local port
+  int last_taken [ROUTERS];
+  int last_given [ROUTERS];
+
+  always @(negedge clk) begin
+    for (int k = 0; k < ROUTERS; k++) begin
+      if (loc_link_up[k] && loc_in_valid[k]) begin
+        last_taken[k] <= cycle;
+      end
+      if (loc_out_valid[k]) begin
+        last_given[k] <= cycle;
+      end
+    end
+  end
+
   function automatic int given_before(int k, int cycles_back);
     return out_history[k][(cycle - cycles_back + 32) % 32];
   endfunction
@@ -1010,6 +1025,64 @@ module noc_fabric_tb;
   // test=latency
   // ==========================================================================
 
+  // A clear reaches only its own counter. The latency run leaves the model's
+  // counts in every router, and the counters of a router are cleared one at a
+  // time from WAKE down to FLITS_NORTH, each followed by a read of all seven.
+  task automatic check_counter_clears();
+    logic [31:0] value;
+    logic [31:0] expected;
+    for (int r = 0; r < ROUTERS; r++) begin
+      for (int c = 6; c >= 0; c--) begin
+        axi_write(register_address(r, FLITS_NORTH + 12'(4 * c)), {$urandom}, 4'b1111, OKAY, "counter clear");
+        for (int other = 0; other < 7; other++) begin
+          expected = other >= c ? 32'h0 : expected_counts[r * 8 + other];
+          read_counter(r, FLITS_NORTH + 12'(4 * other), value, "counter clear");
+          if (value != expected) begin
+            fail($sformatf("router %0d counter %h reads %0d after the clear of counter %h, %0d expected (interface 7.1)",
+                           r, FLITS_NORTH + 12'(4 * other), value, FLITS_NORTH + 12'(4 * c), expected));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Four-flit packets alone on an idle fabric, every source on every VC,
+  // across the column link and back along the row. The agent holds four
+  // credits, so every flit meets no contention and takes L = 3 + 3H.
+  task automatic run_bursts();
+    int source;
+    int destination;
+    int vc;
+    int start;
+    int seen;
+    int waited;
+    for (int i = 0; i < ROUTERS * VCS * 2; i++) begin
+      source      = i / (VCS * 2);
+      vc          = (i / 2) % VCS;
+      destination = i % 2 == 0 ? (source + 4) % ROUTERS : (source / 4) * 4 + 3 - source % 4;
+      start       = scoreboard_delivered;
+      seen        = start;
+      push(source, destination, vc, DEPTH);
+      waited = 0;
+      while (seen < start + DEPTH && waited < 100) begin
+        @(negedge clk);
+        if (scoreboard_delivered != seen) begin
+          seen = scoreboard_delivered;
+          if (scoreboard_latency != model_latency(source, destination)) begin
+            fail($sformatf("flit %0d of a burst from %0d to %0d on VC%0d took %0d cycles, L = 3 + 3H = %0d (interface 4.2, 4.4)",
+                           seen - start, source, destination, vc, scoreboard_latency,
+                           model_latency(source, destination)));
+          end
+        end
+        waited++;
+      end
+      if (seen < start + DEPTH) begin
+        fail($sformatf("burst from %0d to %0d on VC%0d not delivered", source, destination, vc));
+      end
+      wait_cycles(20);
+    end
+  endtask
+
   task automatic run_latency();
     logic [31:0] value;
     int          source;
@@ -1088,6 +1161,9 @@ module noc_fabric_tb;
         end
       end
     end
+
+    check_counter_clears();
+    run_bursts();
 
     $display("FIGURE buffered_hop_cycles %s", number_text(buffered_hop));
     $display("FIGURE bypass_hop_cycles %s", number_text(bypass_hop));
@@ -1303,6 +1379,107 @@ module noc_fabric_tb;
       fail("no flit was caught by a bypass register with every domain sleepable (specification 2.4)");
     end
     $display("sparse traffic: %0d flits caught by bypass registers", bypass_after - bypass_before);
+
+    config_set_all(2, config_reset(EVER_ON), "starved outputs");
+    config_set_all(1, config_reset(IDLE_CYCLES), "starved outputs");
+    starve_every_output();
+    probe_sleep_thresholds();
+    queue_behind_blocked_head();
+  endtask
+
+  // Every local output on every VC holds its flits once the agent's slots are full
+  task automatic starve_every_output();
+    int delivered;
+    for (int k = 0; k < ROUTERS; k++) begin
+      for (int v = 0; v < VCS; v++) begin
+        starve(k, v, (k + 5) % ROUTERS);
+        delivered = scoreboard_delivered;
+        push((k + 3) % ROUTERS, k, v, 1);
+        wait_cycles(40);
+        check_held(delivered, 0, $sformatf("loc%0d VC%0d starved", k, v));
+        release_starved(k);
+        drain(300, $sformatf("loc%0d VC%0d starved", k, v));
+      end
+    end
+  endtask
+
+  // Two flits on one local VC of router 2, the second sent a chosen number of
+  // cycles after the first. The first, sent in cycle s, raises its wake in
+  // s+1, is caught by the bypass register in s+2 and leaves it in s+3, so
+  // wake_seen holds in s+4 and the domain falls asleep at the end of cycle
+  // s+5+IDLE_CYCLES. The second flit's wake reaches the tile one cycle after
+  // its send cycle, so it finds the buffer asleep, and is caught by the
+  // bypass register, exactly when it is sent SLEEP_GAP + IDLE_CYCLES cycles
+  // or more after the first.
+  localparam int SLEEP_GAP = 5;
+
+  task automatic probe_sleep_thresholds();
+    int          idle_values [4] = '{0, 1, 2, 15};
+    int          idle;
+    int          gap;
+    int          first;
+    int          taken;
+    int          pushed;
+    logic [31:0] bypass_start;
+    logic [31:0] bypass_end;
+    int          expected;
+    string       what;
+
+    config_write(2, 2, 32'h0, 4'b1111, "sleep thresholds");
+    for (int v = 0; v < 2; v++) begin
+      for (int i = 0; i < 4; i++) begin
+        idle = idle_values[i];
+        config_write(2, 1, 32'(idle), 4'b1111, "sleep thresholds");
+        for (int offset = -1; offset <= 0; offset++) begin
+          gap  = SLEEP_GAP + idle + offset;
+          what = $sformatf("VC%0d at IDLE_CYCLES %0d, second flit %0d cycles after the first", v, idle, gap);
+          wait_cycles(40);
+          read_counter(2, BYPASS, bypass_start, what);
+          taken  = last_taken[2];
+          pushed = cycle;
+          push(2, 2, v, 1);
+          while (last_taken[2] == taken) begin
+            @(posedge clk);
+          end
+          first = last_taken[2];
+          while (cycle < pushed + gap - 1) begin
+            @(posedge clk);
+          end
+          push(2, 2, v, 1);
+          wait_cycles(30);
+          read_counter(2, BYPASS, bypass_end, what);
+          if (last_taken[2] - first != gap) begin
+            fail($sformatf("%s: sent %0d cycles apart", what, last_taken[2] - first));
+          end
+          expected = offset >= 0 ? 2 : 1;
+          if (int'(bypass_end - bypass_start) != expected) begin
+            fail($sformatf("%s: %0d flits caught by the bypass register, %0d expected (specification 2.8)",
+                           what, bypass_end - bypass_start, expected));
+          end
+        end
+      end
+    end
+    config_write(2, 1, config_reset(IDLE_CYCLES), 4'b1111, "sleep thresholds");
+    config_write(2, 2, config_reset(EVER_ON), 4'b1111, "sleep thresholds");
+  endtask
+
+  // A flit queued behind a head that waits for credits moves up and is
+  // granted in the next cycle, when its output is awake
+  task automatic queue_behind_blocked_head();
+    int gap;
+    config_write(2, 2, config_reset(EVER_ON) | 32'(1 << 21), 4'b1111, "queued behind a blocked head");
+    starve(2, 0, 1);
+    push(1, 2, 0, 1);
+    push(1, 3, 0, 1);
+    wait_cycles(30);
+    release_starved(2);
+    drain(300, "queued behind a blocked head");
+    gap = last_given[3] - last_given[2];
+    if (gap != 4) begin
+      fail($sformatf("the flit queued behind a blocked head left loc3 %0d cycles after the head left loc2, 4 expected (specification 2.5)",
+                     gap));
+    end
+    config_write(2, 2, config_reset(EVER_ON), 4'b1111, "queued behind a blocked head");
   endtask
 
   // ==========================================================================
@@ -1826,6 +2003,89 @@ module noc_fabric_tb;
            $urandom_range(1, 5));
     end
     drain(500, "packets after idle");
+
+    // Every sleepable domain asleep, then woken by GATE_EN
+    wait_cycles(100);
+    check_sleep_census("at the reset configuration");
+    config_set_all(2, 32'h0, "census");
+    config_set_all(1, 32'd15, "census");
+    config_set_all(0, 32'h1, "census");
+    wait_cycles(60);
+    check_sleep_census("with IDLE_CYCLES 15 and EVER_ON 0");
+
+    // With GATE_EN low the idle counts run on and stop at 15, so every
+    // domain falls asleep at once when GATE_EN rises
+    wait_cycles(40);
+    clear_wake_counters("saturated idle counts");
+    for (int r = 0; r < ROUTERS; r++) begin
+      config_write(r, 0, 32'h1, 4'b1111, "saturated idle counts");
+      config_write(r, 0, 32'h0, 4'b1111, "saturated idle counts");
+    end
+    wait_cycles(20);
+    check_wake_counts(25, "GATE_EN raised and lowered after a long idle time");
+
+    check_reset_idle_count();
+  endtask
+
+  task automatic clear_wake_counters(string what);
+    for (int r = 0; r < ROUTERS; r++) begin
+      axi_write(register_address(r, WAKE), '0, 4'b1111, OKAY, what);
+    end
+  endtask
+
+  task automatic check_wake_counts(int expected, string what);
+    logic [31:0] value;
+    for (int r = 0; r < ROUTERS; r++) begin
+      read_counter(r, WAKE, value, what);
+      if (int'(value) != expected) begin
+        fail($sformatf("%s: router %0d counted %0d wake-ups, %0d domains were asleep (specification 2.8)",
+                       what, r, value, expected));
+      end
+    end
+  endtask
+
+  // A domain that wakes because GATE_EN falls counts as a wake-up, so
+  // clearing GATE_EN on an idle router counts each domain that may sleep
+  task automatic check_sleep_census(string what);
+    logic [31:0] value;
+    int          sleepable;
+    for (int r = 0; r < ROUTERS; r++) begin
+      sleepable = $countones(~config_shadow[r][2] & 32'h01FF_FFFF);
+      axi_write(register_address(r, WAKE), '0, 4'b1111, OKAY, what);
+      config_write(r, 0, 32'h0, 4'b1111, what);
+      wait_cycles(20);
+      read_counter(r, WAKE, value, what);
+      if (int'(value) != sleepable) begin
+        fail($sformatf("GATE_EN cleared on idle router %0d %s: %0d wake-ups, %0d domains may sleep (specification 2.8)",
+                       r, what, value, sleepable));
+      end
+    end
+  endtask
+
+  // After a core reset no domain sleeps before IDLE_CYCLES idle cycles have
+  // passed. The write that clears GATE_EN starts four cycles after link up
+  // and lands before the sixteen idle cycles of IDLE_CYCLES 15, so nothing
+  // has slept yet.
+  localparam int RESET_PROBE_WAIT = 4;
+
+  task automatic check_reset_idle_count();
+    logic [31:0] value;
+    config_set_all(0, 32'h1, "idle count after reset");
+    for (int r = 0; r < ROUTERS; r++) begin
+      assert_core_reset();
+      wait_cycles(8);
+      release_core_reset();
+      wait_link_up(40, "a core reset");
+      wait_cycles(RESET_PROBE_WAIT);
+      config_write(r, 0, 32'h0, 4'b1111, "idle count after reset");
+      wait_cycles(20);
+      read_counter(r, WAKE, value, "idle count after reset");
+      if (value != 0) begin
+        fail($sformatf("GATE_EN cleared %0d cycles after link up with IDLE_CYCLES 15: router %0d counted %0d wake-ups, none expected (specification 2.8)",
+                       RESET_PROBE_WAIT, r, value));
+      end
+      config_write(r, 0, 32'h1, 4'b1111, "idle count after reset");
+    end
   endtask
 
   // ==========================================================================
@@ -1920,6 +2180,7 @@ module noc_fabric_tb;
       "stream":   watchdog_cycles = 30000;
       "uniform":  watchdog_cycles = 25000;
       "workload": watchdog_cycles = 20000;
+      "latency":  watchdog_cycles = 25000;
       default:    watchdog_cycles = 15000;
     endcase
     repeat (watchdog_cycles) @(posedge clk);
