@@ -26,8 +26,8 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, placed, slow corner, 5% OCV | 909 ps | WNS -1.2 ps, TNS -18.9 ps | r05, 070f294 |
 | Core clock, top, placed, slow corner, 5% OCV | 909 ps | WNS -35.5 ps, TNS -154.5 ps | r07, 2739a43 |
 | Timing after clock tree, tile | met | -81.4 ps (trial tree before the reset fix) | r02, bd94f23 |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 17 of 30, 13 of 20 | signoff mutants, 96c2f88 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 12 of 20 | signoff mutants, 96c2f88 |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 20 of 30, 16 of 20 | signoff mutants, 0341bce |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, 0341bce |
 | Buffered hop latency | at most 5 cycles | 3 | bench latency, 96c2f88 |
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 96c2f88 |
 | Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 96c2f88 |
@@ -46,16 +46,17 @@ recorded in [runs/](runs/README.rst).
 
 Closed: the specification and interface, the protocol models, the reference
 model, the whole RTL at full size, the testbench at both levels (`signoff run
---only lock,design,bench` passes for router_tile and noc_fabric at 96c2f88
-and again at 2739a43), D = 4 chosen by the throughput rule, full scan in the
+--only lock,design,bench` passes for router_tile and noc_fabric at 96c2f88,
+2739a43 and 0341bce), D = 4 chosen by the throughput rule, full scan in the
 flow (4 chains in the tile, 36 at the top), the four-state reset simulation
 (`scripts/reset_xcheck.py`, 61 control outputs known from cycle 4 after
 reset), and placement of both levels within 5% of the period.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- mutants below the bar at both levels (figures above); the survivors need
-  better tests;
+- the tile's mutants below the bar (20 of 30): its survivors lie on logic
+  that no tile position in the fabric exercises, so they need a bench of the
+  tile alone;
 - clock trees of both levels (input pins into early-clocked registers missed
   by about 76 ps in the tile's trial tree);
 - the activity counters spread into the channels between the tiles, because
