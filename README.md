@@ -45,10 +45,10 @@ recorded in [runs/](runs/README.rst).
 ## Closed and open
 
 Closed: the specification and interface, the protocol models, the reference
-model, the whole RTL at full size, the testbench at both levels (`signoff run
---only lock,design,bench` passes for router_tile and noc_fabric at 96c2f88,
-2739a43 and 0341bce), D = 4 chosen by the throughput rule, full scan in the
-flow (4 chains in the tile, 36 at the top), the four-state reset simulation
+model, the whole RTL at full size, the testbench at both levels (`signoff
+run --only lock,design,bench` passes for router_tile and noc_fabric), the
+top's mutants, D = 4 chosen by the throughput rule, full scan in the flow (4
+chains in the tile, 36 at the top), the four-state reset simulation
 (`scripts/reset_xcheck.py`, 61 control outputs known from cycle 4 after
 reset), and placement of both levels within 5% of the period.
 
