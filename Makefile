@@ -282,7 +282,7 @@ ci-floorplan-router_tile: ci-tile-place
 	$(call ci_part,floorplan-router_tile,$(PYTHON) scripts/check_floorplan.py --block router_tile $(CI_TILE_PLACED))
 
 ci-floorplan-noc_fabric: ci-top-floorplan
-	$(call ci_part,floorplan-noc_fabric,$(PYTHON) scripts/check_floorplan.py --block noc_fabric $(CI_TOP_PLAN))
+	$(call ci_part,floorplan-noc_fabric,$(PYTHON) scripts/check_floorplan.py --block noc_fabric --unstitched $(CI_TOP_PLAN))
 
 # Bad inputs under tests/cases
 .PHONY: ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan

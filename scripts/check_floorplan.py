@@ -29,6 +29,7 @@ TILE_LEF = os.path.join(ROOT, "build", "router_tile", "views", "router_tile.lef"
 TOP_LAYER = {"router_tile": "M6", "noc_fabric": "M7"}
 SUPPLY_PIN_LAYER = {"router_tile": "M6"}
 CHAINS = {"router_tile": 4, "noc_fabric": 36}
+OWN_CHAINS = {"router_tile": 4, "noc_fabric": 4}
 MAX_CHANNEL = 10.0
 PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER")
 EDGE_TOLERANCE = 0.5
@@ -303,7 +304,7 @@ def check_pins_placed(plan, report):
                  else "every signal pin on the die edge")
 
 
-def check_scan(plan, block, report):
+def check_scan(plan, block, unstitched, report):
     scan_flops = [instance for instance in plan.block.getInsts()
                   if instance.getMaster().getName().startswith("SDF")]
     if not scan_flops:
@@ -315,7 +316,9 @@ def check_scan(plan, block, report):
             continue
         if reaches_scan_input(term.getNet()):
             chains += 1
-    report.check("scan chains", chains == CHAINS[block], f"{chains} chains, wants {CHAINS[block]}")
+    # Before global placement only the chains through hardened blocks exist
+    wanted = CHAINS[block] - (OWN_CHAINS[block] if unstitched else 0)
+    report.check("scan chains", chains == wanted, f"{chains} chains, wants {wanted}")
 
 
 def reaches_scan_input(net, depth=0):
@@ -343,6 +346,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", choices=sorted(TOP_LAYER), required=True)
     parser.add_argument("design", help="placed .odb, or .def with the platform's LEFs")
+    parser.add_argument("--unstitched", action="store_true",
+                        help="a floorplan, whose own chains are stitched only after global placement")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.block)
@@ -360,7 +365,7 @@ def main():
         tiles = tiles_of(plan)
         check_tiles(plan, tiles, report)
         check_fabric_pins(plan, tiles, report)
-    check_scan(plan, arguments.block, report)
+    check_scan(plan, arguments.block, arguments.unstitched, report)
 
     for line in report.passes:
         print(f"pass  {line}")
