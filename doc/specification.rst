@@ -245,17 +245,22 @@ together need 2D credits to cover the loop, so they carry one flit per cycle.
 --------------------------------
 
 A tile has 25 gated domains: the 20 input VC buffers and the 5 output
-registers with their crossbar outputs. Each domain has one root clock gate
-placed near the tile's clock root, driven by the inverse of its sleep bit.
-Fine-grained gates below the root gates enable each slot write. The bypass
+registers with their crossbar outputs. Each domain has one root clock gate,
+driven by the inverse of its sleep bit, which the clock tree places among
+the domain's registers. Fine-grained gates below the root gates clock one
+slot of each VC buffer: the free slot at the write pointer, in every cycle
+that its domain runs. A flit arriving at the pins is thus captured without a
+path from the pins into a gate enable, and what the slot captures without a
+write is never marked valid. The bypass
 registers and the display register belong to no domain and have gates of
 their own on the tile clock. The control state of each port (VC
 pointers and packet state, allocator pointers, output VC ownership and the
 idle counters) sits behind a gate per port.
 
-The gate enables take the reset and the gating configuration (GATE_EN and
-EVER_ON) from copies registered inside the tile, one cycle after the pins,
-so that no enable of a gate near the clock root starts at a pin.
+The gate enables and the sleep controllers take the reset and the gating
+configuration (GATE_EN, EVER_ON and IDLE_CYCLES) from copies registered
+inside the tile, one cycle after the pins, so that no gate enable and no
+sleep decision starts at a pin.
 
 Only these flip-flops are clocked in every cycle: the credit counters, the
 credit return registers with the counter of the initial credit handout, the

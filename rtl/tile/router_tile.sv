@@ -237,15 +237,18 @@ module router_tile
   logic                   gate_rst_n;
   logic                   gate_enable;
   logic [NUM_DOMAINS-1:0] ever_on;
+  logic [IDLE_WIDTH-1:0]  idle_cycles;
 
-  // The clock-gate enables see the reset and the gating configuration one
-  // cycle late, from flops inside the tile. Their paths from the pins missed
-  // timing against the early clock at the root gates, and the reset lasts
-  // long enough that every gated flop still sees three reset edges.
+  // The clock-gate enables and the sleep counters see the reset and the
+  // gating configuration one cycle late, from flops inside the tile. Their
+  // paths from the pins missed timing against the early clock at the root
+  // gates and sleep controllers, and the reset lasts long enough that every
+  // gated flop still sees three reset edges.
   always_ff @(posedge clk) begin
     gate_rst_n  <= rst_n;
     gate_enable <= cfg_gate_enable;
     ever_on     <= cfg_ever_on;
+    idle_cycles <= cfg_idle_cycles;
   end
 
   assign may_sleep = {NUM_DOMAINS{gate_enable}} & ~ever_on;
@@ -294,7 +297,7 @@ module router_tile
       .in_credit       (in_credit[p]),
       .credit_handout  (credit_handout),
       .may_sleep       (may_sleep[NUM_VCS*p +: NUM_VCS]),
-      .idle_cycles     (cfg_idle_cycles),
+      .idle_cycles     (idle_cycles),
       .front_valid     (front_valid[p]),
       .front_head      (front_head[p]),
       .front_tail      (front_tail[p]),
@@ -363,7 +366,7 @@ module router_tile
       .gate_rst_n       (gate_rst_n),
       .scan_en          (scan_en),
       .may_sleep        (may_sleep[NUM_PORTS*NUM_VCS + o]),
-      .idle_cycles      (cfg_idle_cycles),
+      .idle_cycles      (idle_cycles),
       .lanes            (lanes),
       .grant_select     (grant_select[o]),
       .grant_vc         (output_grant[o]),

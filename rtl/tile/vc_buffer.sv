@@ -26,6 +26,7 @@ module vc_buffer
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [DEPTH-1:0]         write_select;
+  logic [DEPTH-1:0]         free_select;
 
   function automatic logic [POINTER_WIDTH-1:0] next_pointer(input logic [POINTER_WIDTH-1:0] pointer);
     next_pointer = (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -34,6 +35,7 @@ module vc_buffer
   always_comb begin
     for (int s = 0; s < DEPTH; s++) begin
       write_select[s] = write && (write_pointer == POINTER_WIDTH'(s));
+      free_select[s]  = !slot_valid[s] && (write_pointer == POINTER_WIDTH'(s));
       read_select[s]  = read_pointer == POINTER_WIDTH'(s);
     end
   end
@@ -58,13 +60,16 @@ module vc_buffer
   end
 
   // Slots, each behind its own gate
+  // The free slot at the write pointer is clocked whenever its domain runs,
+  // so a flit arriving at the pins is captured without a pin path into the
+  // gate's enable. What it captures without a write is never marked valid.
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     logic  slot_clk;
     slot_t data;
 
     clock_gate u_slot_gate (
       .clk         (domain_clk),
-      .enable      (write_select[s] || !gate_rst_n),
+      .enable      (free_select[s] || !gate_rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
