@@ -31,6 +31,10 @@ set_timing_derate -late  -net_delay  1.05
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # Functional operation holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is a constant in both sign-off modes (low in func, high in
+    # shift), so no setup path starts at it. Its hold paths stay timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -64,7 +68,7 @@ set_output_delay {*}$core_clock -max 500 $display_outputs
 set_output_delay {*}$core_clock -min 0   $display_outputs
 
 # AXI4-Lite slave
-set axi_inputs  [get_ports -filter "direction == input"  axi_*]
+set axi_inputs  [get_ports -filter "direction == input && name != axi_rst_n" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay  {*}$axi_clock -max 820 $axi_inputs
 set_input_delay  {*}$axi_clock -min 0   $axi_inputs

@@ -489,7 +489,8 @@ in a band along that edge. The allocator, credit counters and crossbar sit in
 the centre. The local port shares the south edge with the south port, the
 configuration, event, scan and reset pins. The clock pin is at the centre of
 the north edge, which faces the channel between the rows in both
-orientations, and the root gates stand beside it. The display bus enters on
+orientations. The clock gates are not fenced: the tree builder places each
+gate among its registers. The display bus enters on
 the west and leaves on the east in the northern third of the tile, with its
 register near the east edge. The tile routes on M1 to M6 and has its power
 pins on M6.
