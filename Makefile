@@ -27,7 +27,7 @@ orfs = $(MAKE) -j 1 -S --no-print-directory -C $(FLOW_HOME) \
 results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: all
-all: place-router_tile views-router_tile place-noc_fabric
+all: finish-router_tile views-router_tile finish-noc_fabric
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -42,25 +42,36 @@ $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(s
 # ----------------------------------------------------------------------------
 # Tile views for the top
 # ----------------------------------------------------------------------------
-# Abstract LEF and Liberty per corner from the placed tile, each corner in a
-# session of its own. Sign-off needs the typical view besides the two that
-# the top's flow reads.
-TILE_VIEWS_DIR = $(CURDIR)/build/router_tile/views
-TILE_CORNERS   = slow typical fast
-TILE_VIEWS     = $(TILE_VIEWS_DIR)/router_tile.lef \
-                 $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS_DIR)/router_tile_$(corner).lib)
+# Abstract LEF and Liberty per corner from the routed tile, each corner in a
+# session of its own, with the netlist, parasitics, constraints and GDS
+# that integration takes. Sign-off needs the typical view besides the two
+# that the top's flow reads. TILE_VIEWS_SOURCE = 3_place gives placed views
+# with ideal clocks, for trials of the top ahead of the tile's routing.
+TILE_VIEWS_DIR    = $(CURDIR)/build/router_tile/views
+TILE_VIEWS_SOURCE ?= 6_final
+TILE_CORNERS      = slow typical fast
+TILE_VIEWS        = $(TILE_VIEWS_DIR)/router_tile.lef \
+                    $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS_DIR)/router_tile_$(corner).lib)
+TILE_HANDOFF      = $(if $(filter 6_final,$(TILE_VIEWS_SOURCE)),v spef gds sdc)
 
 .PHONY: views-router_tile
 views-router_tile: $(TILE_VIEWS)
 
-$(TILE_VIEWS) &: $(call results,router_tile)/3_place.odb flow/common/write_views.tcl
+$(TILE_VIEWS) &: $(call results,router_tile)/$(TILE_VIEWS_SOURCE).odb flow/common/write_views.tcl
 	for corner in $(TILE_CORNERS); do \
 	    $(call orfs,router_tile) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-	        CORNERS=$$corner VIEWS_DIR=$(TILE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	        CORNERS=$$corner VIEWS_DIR=$(TILE_VIEWS_DIR) ABSTRACT_SOURCE=$(TILE_VIEWS_SOURCE) \
+	        RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	for kind in $(TILE_HANDOFF); do \
+	    cp $(call results,router_tile)/6_final.$$kind $(TILE_VIEWS_DIR)/router_tile.$$kind || exit 1; \
 	done
 
 $(call results,router_tile)/3_place.odb:
 	$(call orfs,router_tile) place
+
+$(call results,router_tile)/6_final.odb:
+	$(call orfs,router_tile) finish
 
 # Each flop grows by 0.0729 um2 when scan swaps it for its SDFH twin
 SCAN_FLOP_GROWTH = 0.0729
@@ -103,6 +114,97 @@ $(addprefix report-,$(BLOCKS)): report-%:
 $(addprefix eco-,$(BLOCKS)): eco-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_PARASITICS_DIR=$(CURDIR)/build/signoff/$*/parasitics
+
+# ----------------------------------------------------------------------------
+# Project measurements
+# ----------------------------------------------------------------------------
+# What sign-off does not measure: scan shift through every chain, the
+# four-state reset simulation, flat timing, cell shares, power ratios and
+# the IR map at 1.25 times full load. Each exits non-zero on a miss.
+MEASURE_STAGE ?= 6_final
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: measure scan-shift-router_tile scan-shift-noc_fabric xcheck
+measure: scan-shift-router_tile scan-shift-noc_fabric xcheck shares-router_tile shares-noc_fabric \
+         flat-timing power-ratios ir-map
+
+scan-shift-router_tile:
+	$(PYTHON) scripts/scan_shift_sim.py --top router_tile \
+	    --netlist $(call results,router_tile)/$(MEASURE_STAGE).v \
+	    --chains build/router_tile/reports/asap7/router_tile/base/scan_chains.rpt
+
+scan-shift-noc_fabric:
+	$(PYTHON) scripts/scan_shift_sim.py --top noc_fabric \
+	    --netlist $(call results,noc_fabric)/$(MEASURE_STAGE).v $(call results,router_tile)/$(MEASURE_STAGE).v \
+	    --chains build/noc_fabric/reports/asap7/noc_fabric/base/scan_chains.rpt \
+	    --tile-chains build/router_tile/reports/asap7/router_tile/base/scan_chains.rpt
+
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py
+
+# SLVT share and share of flops behind clock gates
+.PHONY: shares-router_tile shares-noc_fabric
+shares-router_tile:
+	$(PYTHON) scripts/cell_shares.py $(call results,router_tile)/$(MEASURE_STAGE).odb
+
+shares-noc_fabric:
+	$(PYTHON) scripts/cell_shares.py $(call results,noc_fabric)/$(MEASURE_STAGE).odb \
+	    --macro $(call results,router_tile)/$(MEASURE_STAGE).odb
+
+# Flat timing of the top through its tiles, from sign-off's netlists and
+# parasitics, one corner a session
+FLAT_CORNERS      = slow fast
+flat_library_slow = WC_NLDM_LIB_FILES
+flat_library_fast = BC_NLDM_LIB_FILES
+flat_libraries    = $(shell $(call orfs,router_tile) print-$(flat_library_$(1)) | sed -n 's/^$(flat_library_$(1)): //p')
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+	FLAT_CORNER=$* FLAT_LIB_FILES='$(call flat_libraries,$*)' \
+	    timeout 3600 sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+
+# Power of the three workloads from sign-off's power check; the tile's
+# runs come first, since the top counts each tile at its own figure
+.PHONY: power-ratios
+power-ratios:
+	$(PYTHON) scripts/power_ratios.py router_tile -j $(NUM_CORES)
+	$(PYTHON) scripts/power_ratios.py noc_fabric -j $(NUM_CORES)
+
+# Static drop at 1.25 times full load, from sign-off's drop maps
+.PHONY: ir-map
+ir-map:
+	$(PICTURE_PYTHON) scripts/ir_map.py
+
+# Bump feed points of the top's mesh, for sign-off's drop analysis
+.PHONY: bumps
+bumps:
+	$(PYTHON) scripts/bump_sources.py $(call results,noc_fabric)/2_floorplan.odb signoff/noc_fabric.bumps.toml
+
+# The scripts on their committed bad inputs, each of which must fail
+.PHONY: test-measure
+test-measure:
+	tests/cases/flat/run.sh
+	PYTHON_EXE=$(PICTURE_PYTHON) tests/cases/ir/run.sh
+	! $(PYTHON) scripts/cell_shares.py tests/cases/shares/slvt_heavy.def
+	! $(PYTHON) scripts/cell_shares.py tests/cases/shares/ungated_flops.def
+	! $(PYTHON) scripts/cell_shares.py tests/cases/shares/taps_only.def
+	! $(PYTHON) scripts/power_ratios.py noc_fabric --dry-run --reports tests/cases/power/idle_heavy \
+	    --work build/power/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own measurements. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-router_tile views-router_tile
+	signoff run signoff/router_tile.toml
+	$(MAKE) finish-noc_fabric
+	signoff run signoff/noc_fabric.toml
+	$(MAKE) -k measure
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -212,7 +314,8 @@ ci-parts: ci-model $(addprefix ci-function-,$(BLOCKS)) \
           $(addprefix ci-floorplan-,$(BLOCKS)) \
           ci-checks-router_tile-func ci-checks-router_tile-shift \
           ci-checks-noc_fabric-func ci-checks-noc_fabric-shift \
-          ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan
+          ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan \
+          ci-measure-cases
 
 # Function
 .PHONY: $(addprefix ci-function-,$(BLOCKS))
@@ -301,5 +404,10 @@ ci-bad-supply:
 
 ci-bad-floorplan:
 	$(call ci_bad_input,bad-floorplan,$(PYTHON) scripts/check_floorplan.py --block router_tile tests/cases/floorplan/router_tile_bad_pins.def,FAIL  pin sides)
+
+# The measurement scripts on their good and bad cases
+.PHONY: ci-measure-cases
+ci-measure-cases:
+	$(call ci_part,measure-cases,$(MAKE) --no-print-directory test-measure)
 
 -include model/model.mk

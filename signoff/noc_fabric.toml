@@ -1,7 +1,7 @@
 # ============================================================================
 # noc_fabric.toml  Sign-off configuration of the fabric top level
 # ============================================================================
-include  = "signoff/noc_fabric.limits.toml"
+include  = ["signoff/noc_fabric.limits.toml", "signoff/noc_fabric.bumps.toml"]
 design   = "design.json"
 patience = 4
 

@@ -1,10 +1,13 @@
 # ============================================================================
-# post_cts.tcl  Port budgets on the built tree, then timing repair
+# post_cts.tcl  Tree balance, port budgets, then timing repair
 # ============================================================================
 
-# Port budgets count from the mean clock arrival at the registers, which the
-# constraints can only measure once the tree exists.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source_env_var_if_exists CLOCK_BALANCE_TCL
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints can only measure once the tree exists and is balanced.
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 

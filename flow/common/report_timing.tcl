@@ -94,6 +94,41 @@ if {$tree_built} {
         }
     }
 }
+# Port paths
+# Worst setup slack from the inputs and to the outputs, and the clock
+# arrivals of the registers that the ports reach, against the mean arrival
+puts $report "\nport paths"
+foreach {label option ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+    set paths [find_timing_paths -path_delay max $option $ports -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $paths {
+        puts $report [format "%-7s %7.1f  %s -> %s" $label [sta::time_sta_ui [$path_end slack]] \
+            [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+    }
+}
+if {$tree_built} {
+    set port_registers [concat \
+        [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set port_names [dict create]
+    foreach instance $port_registers {
+        dict set port_names [get_full_name $instance] 1
+    }
+    set mean [mean_clock_arrival core_clk]
+    set offsets {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            if {![dict exists $port_names [get_full_name [$pin instance]]]} continue
+            foreach seconds [dict values $corners] {
+                lappend offsets [expr {[sta::time_sta_ui $seconds] - $mean}]
+            }
+        }
+    }
+    if {[llength $offsets]} {
+        puts $report [format "port registers: %d, clock arrival %.1f to %.1f ps from the mean" \
+            [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+
 close $report
 puts [exec cat $report_file]
 report_design_area

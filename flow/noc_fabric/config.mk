@@ -111,6 +111,13 @@ export PLACE_DENSITY = 0.55
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export CLOCK_BALANCE_TCL      = $(BLOCK_DIR)/clock_balance.tcl
+export TILE_VIEWS_DIR
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

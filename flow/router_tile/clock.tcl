@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Tree options
-# The tree starts at the north-edge clock pin, whose first loads are the
-# domain root gates fenced beside it. The builder gives the clock gates a
-# tree of their own and builds one behind each gate, delaying the ungated
-# registers' tree towards the gated branches, one and two gates deep.
+# The tree starts at the north-edge clock pin. The builder gives the clock
+# gates a tree of their own, builds one behind each gate and delays the
+# ungated registers' tree towards the gated branches, one and two gates
+# deep. Leaves that still arrive early are delayed after the tree is built
+# (balance_clock.tcl).
 set ::env(CTS_ARGS) [list \
     -buf_list                     $::env(CTS_BUF_LIST) \
     -sink_clustering_enable \

@@ -7,24 +7,10 @@ source $::env(FLOW_COMMON_DIR)/procs.tcl
 set block [ord::get_db_block]
 set side  [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
 
-# ----------------------------------------------------------------------------
-# Root clock gates
-# ----------------------------------------------------------------------------
-# The domain root gates (the sleep controllers' u_root_gate) stand under the
-# clock pin, so each gated branch starts at the tree's root. The port
-# control, bypass and display gates, also clocked from clk, stay with their
-# logic, since their enables come from the port pins.
-set root_gates {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    set instance [$iterm getInst]
-    if {[string match ICG* [[$instance getMaster] getName]] && [string match *u_root_gate* [$instance getName]]} {
-        lappend root_gates $instance
-    }
-}
-set clock_x [pin_centre_x [$block findBTerm clk]]
-create_fence root_gates \
-    [list [expr {$clock_x - 6.0}] [expr {$side - 6.0}] [expr {$clock_x + 6.0}] [expr {$side - 1.5}]] \
-    $root_gates
+# Clock gates stay unfenced. The tree builder moves each gate to the middle
+# of its registers and builds the branch from there, and a fence under the
+# clock pin pulled the domain root gates back by up to 77 um when the tree
+# was legalized, which spread the register arrivals over 170 ps (r10).
 
 # ----------------------------------------------------------------------------
 # Display stage
