@@ -289,11 +289,20 @@ asleep       when asleep: 0 if wake_seen is 1 or the domain may not sleep;
 
 A domain may sleep when GATE_EN is 1 and its EVER_ON bit is 0. The idle count
 restarts whenever the domain has demand or wake_seen, and with IDLE_CYCLES at
-0 a domain sleeps after one idle cycle. The idle count sits behind the port's
-control gate, so it is kept, not counted, while the port's sleepable domains
-are all asleep. A domain that becomes sleepable through a configuration
-change can therefore sleep after fewer than IDLE_CYCLES further idle cycles.
-That never loses a flit, because sleep still needs a cycle without demand.
+0 a domain sleeps after one idle cycle.
+
+A port's control gate is open while the port's input has demand (a flit on
+its pins, in a slot or in its bypass register), while an input VC domain of
+the port that may sleep is awake, while the input's wake_seen is set, and
+while the port's output domain is awake or its wake_seen is set. The output
+term holds whether or not the output may sleep, because the output's VC
+ownership state behind that gate must follow every flit through an ever-on
+output. The idle count sits behind the control gate, so it is kept, not
+counted, while the gate is closed. With GATE_EN at 0 every domain is awake,
+every control gate is open and the idle counts run. A domain that becomes
+sleepable through a configuration change can therefore sleep after fewer
+than IDLE_CYCLES further idle cycles. That never loses a flit, because sleep
+still needs a cycle without demand.
 
 ================== ===========================================================
 Domain             Demand

@@ -46,3 +46,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace plain ones and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "lookahead_route"
+text   = ["ROUTE_WIDTH'(PORT_SOUTH): lookahead = vertical_port;"]
+reason = "no flit is routed south in the 2x4 mesh: xy_route never returns the south port for row 0 or for the mirrored row 1, and every route field on a tile input comes from xy_route, in the local retiming or in the upstream tile's lookahead"

@@ -56,3 +56,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace plain ones and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Bench of the tile alone
+# ----------------------------------------------------------------------------
+# The fabric bench reaches the tile only through its positions in the 2x4
+# mesh, where the south port is tied off and some turns never occur.
+[[extra_bench]]
+top      = "router_tile_tb"
+files    = ["tb/router_tile_tb.sv"]
+plusargs = ["+test=straps", "+test=south", "+test=bypass", "+test=sleep", "+test=gate", "+test=reset", "+test=credits"]

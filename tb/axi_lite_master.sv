@@ -122,6 +122,17 @@ module axi_lite_master
         if (read_held && (!rvalid || rresp != rresp_held || rdata != rdata_held)) begin
           fail("read data changed before it was accepted");
         end
+
+        // A ready seen high here would take a second request at this edge
+        if (awready && address_count > response_count) begin
+          fail("awready high before the write response was accepted (interface 7.3)");
+        end
+        if (wready && data_count > response_count) begin
+          fail("wready high before the write response was accepted (interface 7.3)");
+        end
+        if (arready && read_address_count > read_count) begin
+          fail("arready high before the read data was accepted (interface 7.3)");
+        end
       end
       address_count      += int'(awvalid && awready);
       data_count         += int'(wvalid && wready);

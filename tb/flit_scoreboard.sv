@@ -173,6 +173,9 @@ module flit_scoreboard
                                  describe(out_head[k], out_tail[k], out_flit[k]),
                                  describe(record.head, record.tail, record.flit), source));
                 end
+                last_latency     = cycle - int'(record.cycle);
+                last_source      = source;
+                last_destination = k;
                 delivered++;
               end
             end

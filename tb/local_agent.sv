@@ -43,6 +43,9 @@ module local_agent
   input  logic [3:0]            drain_mask,
   input  logic [8:0]            drain_rate,
 
+  // Junk flits and credits, for cycles in which link up is low
+  input  logic                  noise,
+
   // Status
   output logic                  busy,
   output logic [3:0][4:0]       occupancy,
@@ -66,6 +69,8 @@ module local_agent
   logic        next_tail;
   logic [63:0] next_flit;
   logic [3:0]  next_credit;
+  logic        next_junk;
+  logic        junk;
 
   logic [11:0] packet_list [ROUTERS * LIST_SLOTS];
   int          list_next = 0;
@@ -155,6 +160,8 @@ module local_agent
     next_head  = 1'b0;
     next_tail  = 1'b0;
     next_flit  = '0;
+    next_junk  = 1'b0;
+    junk       = 1'b0;
     busy       = 1'b0;
     sent_flits = 0;
     for (int v = 0; v < VCS; v++) begin
@@ -188,6 +195,9 @@ module local_agent
     end
     if (checking && !link_up && in_credit != 4'b0000) begin
       fail($sformatf("credit %b returned while link up is low", in_credit));
+    end
+    if (junk && link_up) begin
+      fail("junk flit driven while link up is high");
     end
 
     // The first four cycles of link up hand out all credits
@@ -286,6 +296,16 @@ module local_agent
       sent_flits++;
     end
 
+    // Junk in place of a flit, every field random
+    next_junk = noise;
+    if (noise && !chosen) begin
+      next_valid = 1'b1;
+      next_vc    = 2'($urandom_range(0, VCS - 1));
+      next_head  = 1'($urandom_range(0, 1));
+      next_tail  = 1'($urandom_range(0, 1));
+      next_flit  = {$urandom, $urandom};
+    end
+
     // Packets still to send
     busy = mode == TRAFFIC_RANDOM || (mode == TRAFFIC_LIST && !list_done);
     for (int v = 0; v < VCS; v++) begin
@@ -362,7 +382,7 @@ module local_agent
         end
       end
     end
-    next_credit = credit;
+    next_credit = credit | {VCS{noise}};
   end
 
   // ==========================================================================
@@ -376,6 +396,7 @@ module local_agent
     in_head    = next_head;
     in_tail    = next_tail;
     in_flit    = next_flit;
+    junk       = next_junk;
     out_credit = next_credit;
   end
 

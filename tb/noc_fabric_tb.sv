@@ -254,6 +254,7 @@ module noc_fabric_tb;
   logic [4:0]                  agent_slots [ROUTERS];
   logic [3:0]                  agent_drain_mask [ROUTERS];
   logic [8:0]                  agent_drain_rate [ROUTERS];
+  logic                        agent_noise [ROUTERS];
   logic [ROUTERS-1:0]          agent_busy;
   logic [3:0][4:0]             agent_occupancy [ROUTERS];
   int                          agent_sent [ROUTERS];
@@ -274,6 +275,7 @@ module noc_fabric_tb;
       agent_slots[k]        = 5'd4;
       agent_drain_mask[k]   = 4'b1111;
       agent_drain_rate[k]   = 9'd256;
+      agent_noise[k]        = 1'b0;
     end
   end
 
@@ -306,6 +308,7 @@ module noc_fabric_tb;
       .receive_slots    (agent_slots[k]),
       .drain_mask       (agent_drain_mask[k]),
       .drain_rate       (agent_drain_rate[k]),
+      .noise            (agent_noise[k]),
       .busy             (agent_busy[k]),
       .occupancy        (agent_occupancy[k]),
       .sent_flits       (agent_sent[k]),
@@ -1385,6 +1388,62 @@ module noc_fabric_tb;
     starve_every_output();
     probe_sleep_thresholds();
     queue_behind_blocked_head();
+    for (int k = 0; k < ROUTERS; k++) begin
+      fill_toward(k);
+    end
+  endtask
+
+  // Every link toward one agent filled on all four VCs. The agent keeps its
+  // slots full, and each other router sends it six flits per VC in packets
+  // of one to three flits, more than the buffers of the last hops hold, so
+  // outputs on the way meet a zero credit count with a flit waiting. Nothing
+  // may pass the full slots, and all arrives in order once they drain.
+  task automatic fill_toward(int k);
+    packet_t packet;
+    int      feeder;
+    int      delivered;
+    int      waited;
+    string   what;
+
+    what   = $sformatf("links toward loc%0d full", k);
+    feeder = (k + 4) % ROUTERS;
+    agent_drain_mask[k] <= 4'b0000;
+    wait_cycles(2);
+    for (int v = 0; v < VCS; v++) begin
+      for (int n = 0; n < DEPTH; n++) begin
+        push(feeder, k, v, 1);
+      end
+    end
+    waited = 0;
+    while (agent_occupancy[k] != {VCS{5'(DEPTH)}} && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (agent_occupancy[k] != {VCS{5'(DEPTH)}}) begin
+      fail($sformatf("%s: agent %0d did not fill", what, k));
+    end
+
+    delivered = scoreboard_delivered;
+    for (int n = 0; n < 3 * VCS; n++) begin
+      packet             = '0;
+      packet.destination = 3'(k);
+      packet.length      = 3'(1 + n / VCS);
+      for (int j = 0; j < ROUTERS; j++) begin
+        if (j != k) begin
+          agent_push_valid[j]  <= 1'b1;
+          agent_push_vc[j]     <= 2'(n % VCS);
+          agent_push_packet[j] <= packet;
+        end
+      end
+      @(posedge clk);
+    end
+    for (int j = 0; j < ROUTERS; j++) begin
+      agent_push_valid[j] <= 1'b0;
+    end
+    wait_cycles(80);
+    check_held(delivered, 0, what);
+    release_starved(k);
+    drain(600, what);
   endtask
 
   // Every local output on every VC holds its flits once the agent's slots are full
@@ -1801,6 +1860,77 @@ module noc_fabric_tb;
     drain(1000, "core resets");
     check_config("after core resets");
     $display("core resets: %0d flits in flight discarded", scoreboard_flushed);
+
+    check_link_down_ignored();
+  endtask
+
+  // A core reset of fixed timing. With noise_cycles above zero every agent
+  // drives junk flits and credits from the assertion up to noise_cycles
+  // cycles after the release.
+  task automatic core_reset_timed(int noise_cycles, output int release_cycle, output int rise_cycle,
+                                 output logic last_junk);
+    @(posedge clk);
+    assert_core_reset();
+    for (int k = 0; k < ROUTERS; k++) begin
+      agent_noise[k] = noise_cycles > 0;
+    end
+    wait_cycles(8);
+    release_core_reset();
+    release_cycle = cycle;
+    @(negedge clk);
+    while (!loc_link_up[0]) begin
+      last_junk = loc_in_valid == '1 && loc_out_credit == '1;
+      if (noise_cycles > 0 && cycle == release_cycle + noise_cycles - 1) begin
+        @(posedge clk);
+        #(drive_delay());
+        for (int k = 0; k < ROUTERS; k++) begin
+          agent_noise[k] = 1'b0;
+        end
+      end
+      @(negedge clk);
+    end
+    rise_cycle = cycle;
+  endtask
+
+  // While link up is low the fabric ignores inbound flits and outbound
+  // credits. The junk runs up to the last cycle before link up, as measured
+  // in an identical reset just before. Every agent then holds one slot per
+  // VC, so a junk credit counted would let the fabric send a flit with no
+  // slot, and a junk flit taken would be delivered or overflow a buffer.
+  task automatic check_link_down_ignored();
+    int   release_cycle;
+    int   rise_cycle;
+    int   measured;
+    logic last_junk;
+
+    for (int k = 0; k < ROUTERS; k++) begin
+      set_receive(k, 1, 4'b0000, 0);
+    end
+    core_reset_timed(0, release_cycle, rise_cycle, last_junk);
+    measured = rise_cycle - release_cycle;
+    wait_cycles(20);
+    core_reset_timed(measured - 1, release_cycle, rise_cycle, last_junk);
+    if (rise_cycle - release_cycle != measured || !last_junk) begin
+      fail($sformatf("junk must fill the last cycle before link up, which rose %0d cycles after the release, %0d before",
+                     rise_cycle - release_cycle, measured));
+    end
+    wait_cycles(40);
+    for (int k = 0; k < ROUTERS; k++) begin
+      if (last_given[k] > release_cycle) begin
+        fail($sformatf("loc%0d gave a flit after junk was driven while link up was low (interface 4.3)", k));
+      end
+    end
+
+    // One slot per VC, kept full and then drained slowly
+    for (int k = 0; k < ROUTERS; k++) begin
+      set_traffic(k, TRAFFIC_RANDOM, 96, 4'b1111, 8'hFF, 5);
+    end
+    wait_cycles(150);
+    for (int k = 0; k < ROUTERS; k++) begin
+      set_receive(k, 1, 4'b1111, 64);
+    end
+    wait_cycles(300);
+    drain(1000, "junk while link up was low");
   endtask
 
   // ==========================================================================
