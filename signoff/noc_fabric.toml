@@ -11,6 +11,16 @@ odb   = "build/noc_fabric/results/asap7/noc_fabric/base/6_final.odb"
 gds   = "build/noc_fabric/results/asap7/noc_fabric/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Full load: uniform random traffic saturating every local port, with the
+# display bus streaming, over the window the workload run reports
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -13,14 +13,20 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 set ::timing_view 1
 
 # A routed source brings its clock tree and extracted parasitics, so the
-# view's arcs carry the tree's insertion delay. A placed one has ideal
-# clocks and estimated wires.
+# view's arcs carry the tree's insertion delay. One with a tree but no
+# extraction has estimated wires, and a placed one has ideal clocks too.
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if {[file exists $spef]} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC_FILE)
     set_propagated_clock [all_clocks]
     read_spef $spef
+} elseif {[string index $::env(ABSTRACT_SOURCE) 0] >= 4} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
 } else {
     read_sdc $::env(FLOW_SDC_FILE)
     source $::env(LAYER_PARASITICS_FILE)

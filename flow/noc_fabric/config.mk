@@ -19,6 +19,7 @@ export DESIGN_NICKNAME = noc_fabric
 FABRIC_TILE            ?= views
 TILE_VIEWS_DIR         ?= $(PROJECT_ROOT)/build/router_tile/views
 export ADDITIONAL_LEFS  = $(TILE_VIEWS_DIR)/router_tile.lef
+export ADDITIONAL_GDS   = $(TILE_VIEWS_DIR)/router_tile.gds
 ifeq ($(FABRIC_TILE),rtl)
 export SYNTH_BLACKBOXES = router_tile
 TILE_SOURCES            = $(PROJECT_ROOT)/rtl/tile/tile_pkg.sv \
