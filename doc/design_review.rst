@@ -68,15 +68,18 @@ marked so.
      - serious
      - The tile is sized from its cell area, about 87 um.
      - run r05: 55.9% placed in a core of 89.91 um, sized with the scan
-       flops
+       flops; run r12: 69% after the clock tree and 3,285 hold buffers on
+       scan paths, so the outline at freeze is taken from the routed cell
+       area (specification 4.3)
    * - DR-8
      - With 13% of flip-flops clocked every cycle, idle power exceeds 15% of
        full load.
      - serious
      - Only credit counters, credit return and wake registers and two bits per
        domain are clocked every cycle.
-     - 191 of 7,569 flip-flops ungated in the tile's RTL count (97.5%
-       gated); power ratios not measured yet
+     - 195 of 7,573 flip-flops ungated in the tile after global routing
+       (97.4% gated, scripts/cell_shares.py on r12); power ratios not
+       measured yet
    * - DR-9
      - A 69-bit slot cannot hold both routes of queued single-flit heads.
      - minor

@@ -266,8 +266,8 @@ Only these flip-flops are clocked in every cycle: the credit counters, the
 credit return registers with the counter of the initial credit handout, the
 wake output registers, the wake event registers, the display valid bit, the
 registered copies of the reset and gating configuration, and per domain the
-sleep bit and the wake-seen bit. That is 191 of 7,569 flip-flops at D = 4,
-so 97.5% sit behind a gate. Every clock gate is an instance of the
+sleep bit and the wake-seen bit. That is 195 of 7,573 flip-flops at D = 4,
+so 97.4% sit behind a gate. Every clock gate is an instance of the
 clock-gate wrapper with its test enable on ``scan_en``, and every gate is
 open while the registered copy of ``rst_n`` is low, which covers at least
 three of the four reset cycles.
@@ -509,3 +509,31 @@ north row mirrored, a west column of about 20 um for the AXI slave, registers
 and counters, and strips of about 10 um along the north and south edges for
 the local-port retiming. Signals route to M7. M8 and M9 carry the power mesh,
 fed from bumps at a 50 um pitch per rail.
+
+4.4 RTL freeze and tile outline
+-------------------------------
+
+The RTL is frozen at commit 5a41a43. From then on a change to it needs a
+reason from a report, a review row or a failing test, and coverage runs
+with every landing.
+
+The outline follows from the tile as routed, not from its synthesis. After
+the clock tree, its balance and the repair at global routing (run r12), the
+tile's cells take 5,610 um2, which is 69% of the 89.91 um core. At 54% the
+core must be sqrt(5,610 / 0.54) = 101.93 um, rounded up to 378 rows of
+0.27 um:
+
+================= ============= =============
+Outline           Core          Die
+================= ============= =============
+Tile              102.06 um     104.22 um
+Top (2x4 array)   --            470.58 x 238.34 um
+================= ============= =============
+
+The top's die follows with the same west column (20 um), channels
+(9.9 um), strips (10 um) and east margin (4 um). Of the routed area, the
+10,223 hold buffers that repair inserted take 745 um2 and the clock tree
+296 um2. The hold buffers sit almost all on scan paths, because the chains
+are stitched by location before the tree exists. Stitching them along the
+tree's leaves would give much of that area back, and the outline would
+then be derived again from the routed tile.
