@@ -245,7 +245,7 @@ $(foreach block,$(BLOCKS),$(eval $(call picture_rules,$(block))))
 # The top has no placed tile in CI: its synthesis reads the tile's RTL as a
 # black box, and its floorplan places an abstract of the tile's floorplan.
 CI_DIR       = build/ci
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_JOBS      = 12
 CI_THREADS   = 4
 CI_SIGNOFF   = signoff run -j 3

@@ -11,7 +11,11 @@ source_env_var_if_exists CLOCK_BALANCE_TCL
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+if {[env_var_equals CTS_REPAIR_SETUP_ONLY 1]} {
+    repair_timing_helper -setup
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -118,6 +118,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
+# The top's gated branches spread over 300 ps, and hold repair on that tree
+# stopped at 7,447 buffers with RSZ-0060 (r13). Until the tree is balanced,
+# the tree stage repairs setup alone and global routing repairs nothing, so
+# that the first pass reaches GDS with its hold misses listed.
+export CTS_REPAIR_SETUP_ONLY  = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
