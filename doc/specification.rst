@@ -377,7 +377,18 @@ counter, ownership bit, credit counter, credit return bit and sleep bit.
 Flit data is not reset.
 
 In shift mode ``scan_en`` opens every clock gate. Every flip-flop is a scan
-flip-flop, and each tile has four chains stitched by location.
+flip-flop, and each tile has four chains stitched by location after global
+placement. SDFH has only an inverted output, so each chain inverts.
+
+======== ========= ==============================
+Chain    Flops     First flop
+======== ========= ==============================
+0        1,894     ``ever_on[4]``
+1 to 3   1,893     input port VC buffers
+======== ========= ==============================
+
+The scan shift simulation (``scripts/scan_shift_sim.py``) passes through all
+four chains of the globally routed tile of run r12.
 
 3 Top level
 ===========
@@ -405,6 +416,17 @@ the cycle in which the first credits appear.
 ``axi_rst_n`` enters a two-stage synchronizer on the AXI clock. The OR of the
 two reset pins (low only when both are asserted) enters a two-stage
 synchronizer on the core clock that drives the divider.
+
+The top's scan chains take its 4,848 flops with synchronous or no reset, in
+four chains of 1,212 stitched by location, and each tile's four chains are
+reached through the tile's own scan pins, 36 chains in all. Chain 32 holds
+344 flops on the AXI clock and 868 on the core clock. The 18 flops with an
+asynchronous reset stay outside the chains, because no scan flip-flop of
+the library has one: the core, AXI and divider reset synchronizers (eight
+flops), the root core reset, the eight ``link_up`` registers of the local
+ports and the ``east_link_up`` copy of display row 0. The scan shift
+simulation passes through all 36 chains of the top after its clock tree
+(run r14) with the tiles of run r12.
 
 3.3 Local-port retiming
 -----------------------

@@ -4,8 +4,9 @@ Runs
 
 Every run that decided something has a record beside this table. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 30 ps setup
-uncertainty. Placement figures use ideal clocks. No run has reached routing
-yet, so overflow and DRC columns are empty.
+uncertainty. Placement figures use ideal clocks, later stages the built
+tree with estimated wires. Hold is at the fast corner from r10 on. A dash
+marks a figure the run did not reach.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -90,3 +91,73 @@ yet, so overflow and DRC columns are empty.
      - --
      - --
      - 33,953 cells of its own, 17.8%, die 421.98 x 214.04 um
+   * - r08
+     - 070f294
+     - router_tile
+     - clock tree, stopped in repair
+     - -239.8 (before repair)
+     - --
+     - --
+     - --
+     - --
+     - register arrivals 309.7 to 497.0 ps
+   * - r09
+     - 2739a43
+     - noc_fabric
+     - clock tree, crashed (signal 11), then stalled
+     - -2,091 (reset path)
+     - --
+     - --
+     - --
+     - --
+     - delay chains up to 1.7 ns
+   * - r10
+     - 5a41a43, with the balance step of b47ec7c and the fence
+     - router_tile
+     - global routing, stopped
+     - -1.7
+     - --
+     - -42.2
+     - 0
+     - --
+     - 60% after the tree, 1,264 delay buffers
+   * - r11
+     - 1d389b5
+     - noc_fabric
+     - placement against the placed tile's views
+     - -62.9
+     - --
+     - --
+     - --
+     - --
+     - 26,107 own cells
+   * - r12
+     - b47ec7c
+     - router_tile
+     - global routing, detailed routing running
+     - +0.17
+     - 0
+     - +10.0
+     - 0
+     - 16,710 after iteration 0
+     - 5,610 um2, 69%, 10,223 hold buffers
+   * - r13
+     - b47ec7c
+     - noc_fabric
+     - clock tree, two balancing trials
+     - -281.2
+     - -25,277
+     - -243.6
+     - --
+     - --
+     - RSZ-0060 at 7,447 hold buffers
+   * - r14
+     - b6b6d5d
+     - noc_fabric
+     - clock tree with setup repair, global routing
+     - -231.6
+     - --
+     - -256.6
+     - see r14
+     - --
+     - 71,801 um2 with tiles, 81%

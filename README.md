@@ -11,10 +11,13 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_placed.png" width="420" alt="noc_fabric placed">
+<img src="runs/pictures/router_tile_r12.png" width="360" alt="router_tile after global routing, r12">
 
-The design is **not signed off**. Both levels are placed at 909 ps with full
-scan. Clock trees, routing, GDS, power and IR drop are still open.
+The design is **not signed off**. The RTL is frozen at commit 5a41a43. The
+tile has been through scan, its clock tree and global routing with timing
+met on estimated wires; its detailed routing, GDS and a whole `signoff run`
+are open. The top's clock tree is not balanced yet, so the top misses setup
+and hold after its tree.
 
 ## Targets and results
 
@@ -23,62 +26,70 @@ recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, placed, slow corner, 5% OCV | 909 ps | WNS -1.2 ps, TNS -18.9 ps | r05, 070f294 |
-| Core clock, top, placed, slow corner, 5% OCV | 909 ps | WNS -35.5 ps, TNS -154.5 ps | r07, 2739a43 |
-| Timing after clock tree, tile | met | -81.4 ps (trial tree before the reset fix) | r02, bd94f23 |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 20 of 30, 16 of 20 | signoff mutants, 0341bce |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, 0341bce |
-| Buffered hop latency | at most 5 cycles | 3 | bench latency, 96c2f88 |
-| Bypass hop latency | at most 3 cycles | 3 | bench latency, 96c2f88 |
-| Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 96c2f88 |
-| Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 96c2f88 |
-| Tile utilization | 54% | 55.9% placed (core 89.91 um) | r05, 070f294 |
+| Core clock, tile, after global routing, slow corner, 5% OCV | 909 ps | setup WNS +0.17 ps, hold WNS +10.0 ps (estimated wires) | r12, b47ec7c |
+| Tile clock tree | port registers within 45 ps of the mean | 314.6 to 363.9 ps, mean 335.1 ps (slow) | r12, b47ec7c |
+| Core clock, top, after its clock tree | 909 ps | setup WNS -231.6 ps, hold WNS -256.6 ps | r14, b6b6d5d |
+| Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing 16,710 violations after its first iteration | r12, b47ec7c |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
+| Coverage, tile | 90% of lines and branches | 100%, 100% | signoff coverage, 4de3ce0 |
+| Coverage, top | 90% of lines and branches | 100%, 100% (one exclusion) | signoff coverage, 4de3ce0 |
+| Buffered hop latency | at most 5 cycles | 3 | bench latency, 4de3ce0 |
+| Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
+| Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 4de3ce0 |
+| Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
+| Tile utilization | 54% | 69% after global routing in a 89.91 um core; outline at freeze 102.06 um core | r12, b47ec7c |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 10.3%, top 11.2% (placed) | r05, r07 |
-| Flops behind clock gates | at least 85% | 97.5% (tile RTL count) | specification 2.8, 070f294 |
+| SLVT share | at most 32% of cells | tile 9.2%, top with its tiles 10.1% | r12 and r14, cell_shares.py |
+| Flops behind clock gates | at least 85% | tile 97.4%, top with its tiles 97.5% | r12 and r14, cell_shares.py |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 | r12 and r14, scan_shift_sim.py |
+| Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py, 5a41a43 |
 | Idle power | at most 15% of full load | not measured | open |
 | Two ports at half injection | at most 35% of full load | not measured | open |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | not measured | open |
-| Tile cells | 25,600 planned | 22,815 synthesized, 25,314 placed | r05, 070f294 |
-| Top's own cells | 11,800 planned | 33,953 placed with scan and repair buffers | r07, 2739a43 |
+| Tile cells | 25,600 planned | 36,565 after global routing | r12, b47ec7c |
+| Top's own cells | 11,800 planned | 29,336 after its clock tree | r14, b6b6d5d |
 
 ## Closed and open
 
 Closed: the specification and interface, the protocol models, the reference
-model, the whole RTL at full size, the testbench at both levels (`signoff
-run --only lock,design,bench` passes for router_tile and noc_fabric), the
-top's mutants, D = 4 chosen by the throughput rule, full scan in the flow (4
-chains in the tile, 36 at the top), the four-state reset simulation
-(`scripts/reset_xcheck.py`, 61 control outputs known from cycle 4 after
-reset), and placement of both levels within 5% of the period.
+model, the whole RTL at full size and its freeze (specification 4.4, with
+the tile outline derived from the routed tile), the testbench at both levels
+with a bench of the tile alone (`signoff run --only
+lock,design,bench,coverage,mutants` passes at both levels), full scan with
+its shift simulation through every chain, the four-state reset simulation,
+and the tile's clock tree and global routing with timing met.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the tile's mutants below the bar (20 of 30): its survivors lie on logic
-  that no tile position in the fabric exercises, so they need a bench of the
-  tile alone;
-- clock trees of both levels (input pins into early-clocked registers missed
-  by about 76 ps in the tile's trial tree);
+- the tile's detailed routing, which converges slowly at 69% utilization;
+  10,223 hold buffers on scan paths raised it from 56%, and stitching the
+  chains along the clock tree's leaves is the next step (r12);
+- the top's clock tree: its gated branches spread over 300 ps, and neither
+  balancing scheme tried in r13 closes; r14 repairs setup alone so that the
+  first pass reaches routing;
+- GDS, DRC, LVS and a whole `signoff run` at both levels;
+- the power ratios, the IR maps and flat timing across the hierarchy, whose
+  scripts are written and seen to fail on bad inputs (`make test-measure`)
+  but have no final netlists to read yet;
 - the activity counters spread into the channels between the tiles, because
-  a fence in the west column failed to legalize (r06);
-- routing, GDS, DRC and LVS;
-- the power ratios, IR maps and flat timing across the hierarchy;
-- coverage and the release of the RTL.
+  a fence in the west column failed to legalize (r06).
 
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the sign-off command),
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout and, for `make model`, rumur.
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`) and, for `make model`, rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks at both levels, the tile's flow to global placement with its checks, early sign-off and the floorplan check |
-| `make place-router_tile`, `make views-router_tile`, `make place-noc_fabric` | Build the tile, its views and the top through placement |
-| `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths and threshold-voltage mix at the slow corner |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the tile's flow to global placement with its checks, early sign-off, the floorplan check and the measurement scripts on their test cases |
+| `make finish-router_tile`, `make views-router_tile`, `make finish-noc_fabric` | Build the tile to GDS, its views for the top, and the top |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then `make measure` (hours, outside CI) |
+| `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
+| `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
 | `make model` | Run the Murphi models of the wake, bypass and credit protocol |
-| `python3 scripts/reset_xcheck.py` | Four-state reset simulation of the RTL |
-| `python3 scripts/scan_shift_sim.py` | Scan shift through every chain of a scanned netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
