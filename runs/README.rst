@@ -154,10 +154,10 @@ marks a figure the run did not reach.
    * - r14
      - b6b6d5d
      - noc_fabric
-     - clock tree with setup repair, global routing
+     - clock tree with setup repair, global routing not converged
      - -231.6
      - --
      - -256.6
-     - see r14
+     - central channel, 356 gcells
      - --
      - 71,801 um2 with tiles, 81%

@@ -17,7 +17,8 @@ The design is **not signed off**. The RTL is frozen at commit 5a41a43. The
 tile has been through scan, its clock tree and global routing with timing
 met on estimated wires; its detailed routing, GDS and a whole `signoff run`
 are open. The top's clock tree is not balanced yet, so the top misses setup
-and hold after its tree.
+and hold after its tree, and its global routing overflows in the central
+channel.
 
 ## Targets and results
 
@@ -30,6 +31,7 @@ recorded in [runs/](runs/README.rst).
 | Tile clock tree | port registers within 45 ps of the mean | 314.6 to 363.9 ps, mean 335.1 ps (slow) | r12, b47ec7c |
 | Core clock, top, after its clock tree | 909 ps | setup WNS -231.6 ps, hold WNS -256.6 ps | r14, b6b6d5d |
 | Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing 16,710 violations after its first iteration | r12, b47ec7c |
+| Top routing | no overflow, no DRC | global routing overflow in the central channel, not converged after 30 extra iterations | r14, b6b6d5d |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | signoff coverage, 4de3ce0 |
@@ -68,6 +70,9 @@ Open, each with its figure in `signoff/pending` or above:
 - the top's clock tree: its gated branches spread over 300 ps, and neither
   balancing scheme tried in r13 closes; r14 repairs setup alone so that the
   first pass reaches routing;
+- the top's global routing, which does not converge in the central channel,
+  where the activity counters (14,817 of the top's 29,336 cells) sit with
+  the tile links and the clock trunk (r14);
 - GDS, DRC, LVS and a whole `signoff run` at both levels;
 - the power ratios, the IR maps and flat timing across the hierarchy, whose
   scripts are written and seen to fail on bad inputs (`make test-measure`)
