@@ -161,3 +161,13 @@ marks a figure the run did not reach.
      - central channel, 356 gcells
      - --
      - 71,801 um2 with tiles, 81%
+   * - r15
+     - 93e3923, scratch session
+     - router_tile
+     - clock tree, scan chains stitched again by clock leaf
+     - --
+     - --
+     - -84.3
+     - --
+     - --
+     - hold endpoints near a miss 8,030 to 5,461; scan inputs 3,193 to 624

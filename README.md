@@ -64,9 +64,12 @@ and the tile's clock tree and global routing with timing met.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the tile's detailed routing, which converges slowly at 69% utilization;
-  10,223 hold buffers on scan paths raised it from 56%, and stitching the
-  chains along the clock tree's leaves is the next step (r12);
+- the tile's detailed routing, which converges slowly at 69% utilization
+  (16,710 violations after its first iteration, 2,670 after its second);
+  10,223 hold buffers raised it from 56%. They come from scan paths between
+  clock leaves and from the tile inputs' minimum delay of 0, and stitching
+  the chains by leaf after the tree cuts the scan inputs near a hold miss
+  from 3,193 to 624 (r12, r15);
 - the top's clock tree: its gated branches spread over 300 ps, and neither
   balancing scheme tried in r13 closes; r14 repairs setup alone so that the
   first pass reaches routing;
