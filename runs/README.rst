@@ -162,7 +162,7 @@ marks a figure the run did not reach.
      - --
      - 71,801 um2 with tiles, 81%
    * - r15
-     - 93e3923, scratch session
+     - b47ec7c (the placed tile of r12), scratch session
      - router_tile
      - clock tree, scan chains stitched again by clock leaf
      - --
