@@ -17,8 +17,9 @@ could reach routing despite the unbalanced tree of r13.
    Design area 71801 um^2 81% utilization.
 
 Global routing did not converge. After 30 extra iterations it took the
-non-default rule off the counters' clock nets and began 30 more, still
-with overflow. The overflow sits in the central channel between the tile
+non-default rule off a counter's clock net and began 30 more, then did
+so again, still with overflow, and the run was stopped in its third round
+of extra iterations. The overflow sits in the central channel between the tile
 rows, from x = 120 to 210 um, on its upper edge:
 
 ::

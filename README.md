@@ -30,8 +30,8 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, after global routing, slow corner, 5% OCV | 909 ps | setup WNS +0.17 ps, hold WNS +10.0 ps (estimated wires) | r12, b47ec7c |
 | Tile clock tree | port registers within 45 ps of the mean | 314.6 to 363.9 ps, mean 335.1 ps (slow) | r12, b47ec7c |
 | Core clock, top, after its clock tree | 909 ps | setup WNS -231.6 ps, hold WNS -256.6 ps | r14, b6b6d5d |
-| Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing 16,710 violations after its first iteration | r12, b47ec7c |
-| Top routing | no overflow, no DRC | global routing overflow in the central channel, not converged after 30 extra iterations | r14, b6b6d5d |
+| Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing 16,710 violations after its first iteration, 2,670 after its second | r12, b47ec7c |
+| Top routing | no overflow, no DRC | global routing overflow in the central channel, not converged in three rounds of extra iterations | r14, b6b6d5d |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | signoff coverage, 4de3ce0 |
