@@ -48,7 +48,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core_clock -max 454 [all_inputs -no_clocks]
-set_input_delay  {*}$core_clock -min 0   [all_inputs -no_clocks]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_in*}]
+
+# A register drives every functional pin (a neighbour's output register or
+# the top's retiming, configuration and reset registers), and its
+# clock-to-output alone exceeds 25 ps at the fast corner. With a minimum of
+# 0, the registers behind the pins needed hold buffers on 4,837 paths
+# (r15). The top's timing holds the pins to it.
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+        lappend functional_inputs $port
+    }
+}
+set_input_delay  {*}$core_clock -min 25  $functional_inputs
 set_output_delay {*}$core_clock -max 455 [all_outputs]
 set_output_delay {*}$core_clock -min 0   [all_outputs]
 

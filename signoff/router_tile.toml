@@ -40,11 +40,20 @@ name      = ["disp_out_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.659]
 
-# Half the core period on each side of every other tile pin
+# Scan pins come from the top's chains and ports, with no register to
+# count on
+[[timing.port]]
+name      = ["scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.454]
+
+# Half the core period on each side of every other tile pin. Each
+# functional input comes from a register, whose clock-to-output keeps it
+# at least 25 ps after the clock.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.454]
+input_ns  = [0.025, 0.454]
 output_ns = [0.0, 0.454]
 
 [[timing.port]]

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source_env_var_if_exists CLOCK_BALANCE_TCL
+source_env_var_if_exists SCAN_RESTITCH_TCL
 
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints can only measure once the tree exists and is balanced.

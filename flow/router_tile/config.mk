@@ -80,6 +80,7 @@ export PLACE_DENSITY = 0.62
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
 export CLOCK_BALANCE_TCL      = $(FLOW_COMMON_DIR)/balance_clock.tcl
+export SCAN_RESTITCH_TCL      = $(FLOW_COMMON_DIR)/scan_restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
