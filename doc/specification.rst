@@ -378,7 +378,9 @@ Flit data is not reset.
 
 In shift mode ``scan_en`` opens every clock gate. Every flip-flop is a scan
 flip-flop, and each tile has four chains stitched by location after global
-placement. SDFH has only an inverted output, so each chain inverts.
+placement and again, each over its own flops, along the clock leaves after
+the clock tree, so that neighbours in a chain share a leaf wherever they
+can. SDFH has only an inverted output, so each chain inverts.
 
 ======== ========= ==============================
 Chain    Flops     First flop
@@ -557,5 +559,6 @@ The top's die follows with the same west column (20 um), channels
 10,223 hold buffers that repair inserted take 745 um2 and the clock tree
 296 um2. The hold buffers sit almost all on scan paths, because the chains
 are stitched by location before the tree exists. Stitching them along the
-tree's leaves would give much of that area back, and the outline would
-then be derived again from the routed tile.
+tree's leaves, with a 25 ps minimum delay on the functional inputs, cut
+the hold buffers after the tree from 6,938 to 2,563 (run r16), and the
+outline will be derived again from the tile routed with both.

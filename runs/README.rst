@@ -172,7 +172,7 @@ marks a figure the run did not reach.
      - --
      - hold endpoints near a miss 8,030 to 5,461; scan inputs 3,193 to 624
    * - r16
-     - working tree of this commit
+     - 34dcb73
      - router_tile
      - clock tree, chains along leaves, inputs at 25 ps minimum
      - -1.8

@@ -68,8 +68,9 @@ Open, each with its figure in `signoff/pending` or above:
   (16,710 violations after its first iteration, 2,670 after its second);
   10,223 hold buffers raised it from 56%. They come from scan paths between
   clock leaves and from the tile inputs' minimum delay of 0, and stitching
-  the chains by leaf after the tree cuts the scan inputs near a hold miss
-  from 3,193 to 624 (r12, r15);
+  the chains by leaf after the tree, with a 25 ps minimum on the tile's
+  functional inputs, cut the hold buffers after the tree from 6,938 to
+  2,563 (r12, r15, r16); the next build of the tile takes both;
 - the top's clock tree: its gated branches spread over 300 ps, and neither
   balancing scheme tried in r13 closes; r14 repairs setup alone so that the
   first pass reaches routing;
