@@ -68,9 +68,9 @@ marked so.
      - serious
      - The tile is sized from its cell area, about 87 um.
      - run r05: 55.9% placed in a core of 89.91 um, sized with the scan
-       flops; run r12: 69% after the clock tree and 3,285 hold buffers on
-       scan paths, so the outline at freeze is taken from the routed cell
-       area (specification 4.3)
+       flops; run r16: 63% after the clock tree and global routing, so the
+       outline at freeze is taken from the routed cell area
+       (specification 4.4)
    * - DR-8
      - With 13% of flip-flops clocked every cycle, idle power exceeds 15% of
        full load.

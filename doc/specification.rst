@@ -542,23 +542,22 @@ reason from a report, a review row or a failing test, and coverage runs
 with every landing.
 
 The outline follows from the tile as routed, not from its synthesis. After
-the clock tree, its balance and the repair at global routing (run r12), the
-tile's cells take 5,610 um2, which is 69% of the 89.91 um core. At 54% the
-core must be sqrt(5,610 / 0.54) = 101.93 um, rounded up to 378 rows of
+the clock tree, its balance, the scan chains stitched along the clock
+leaves and the repair at global routing (run r16, commit 34dcb73), the
+tile's cells take 5,058 um2, which is 63% of the 89.91 um core. At 54% the
+core must be sqrt(5,058 / 0.54) = 96.78 um, rounded up to 359 rows of
 0.27 um:
 
-================= ============= =============
+================= ============= ===================
 Outline           Core          Die
-================= ============= =============
-Tile              102.06 um     104.22 um
-Top (2x4 array)   --            470.58 x 238.34 um
-================= ============= =============
+================= ============= ===================
+Tile              96.93 um      99.09 um
+Top (2x4 array)   --            450.06 x 228.08 um
+================= ============= ===================
 
 The top's die follows with the same west column (20 um), channels
-(9.9 um), strips (10 um) and east margin (4 um). Of the routed area, the
-10,223 hold buffers that repair inserted take 745 um2 and the clock tree
-296 um2. The hold buffers sit almost all on scan paths, because the chains
-are stitched by location before the tree exists. Stitching them along the
-tree's leaves, with a 25 ps minimum delay on the functional inputs, cut
-the hold buffers after the tree from 6,938 to 2,563 (run r16), and the
-outline will be derived again from the tile routed with both.
+(9.9 um), strips (10 um) and east margin (4 um). Of the routed area, 2,640
+hold buffers take 193 um2 and the clock tree 324 um2. Before the chains
+were stitched along the leaves and the functional inputs were given a
+25 ps minimum delay, the tile needed 10,223 hold buffers and 5,610 um2
+(run r12).

@@ -174,10 +174,10 @@ marks a figure the run did not reach.
    * - r16
      - 34dcb73
      - router_tile
-     - clock tree, chains along leaves, inputs at 25 ps minimum
-     - -1.8
+     - global routing, chains along leaves, inputs at 25 ps minimum
+     - +0.15
+     - 0
+     - +10.0
+     - 0
      - --
-     - +9.4
-     - --
-     - --
-     - 2,563 hold buffers after the tree (r12: 6,938)
+     - 5,058 um2, 63%, 2,640 hold buffers

@@ -1,6 +1,6 @@
-====================================================
-r16 Router tile, clock tree with chains along leaves
-====================================================
+=====================================================================
+r16 Router tile, clock tree with chains along leaves, global routing
+=====================================================================
 
 The placed tile of r12 was given its tree again with the two changes that
 r15 pointed to: each scan chain is stitched again along the clock leaves
@@ -29,6 +29,26 @@ Tree stage run time              2,082 s        606 s
 ================================ ============== ==============
 
 The scan shift simulation passes through the four restitched chains of
-this database. The run stopped after the tree stage, so global routing,
-its repair and the area it ends with are still to be measured; r12 added
-3,285 hold buffers there. The next build of the tile takes both changes.
+this database. Global routing and its repair followed:
+
+::
+
+   setup  final  WNS +0.153 ps (19 buffers, 206 resized)
+   [INFO RSZ-0046] Found 82 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 77 hold buffers.
+   Design area 5058 um^2 63% utilization.
+   M2 57.50%  M3 54.64%  M4 41.67%  M5 19.47%  M6 13.70%   overflow 0
+
+================================ ============== ==============
+Figure after global routing      r12            r16
+================================ ============== ==============
+Hold buffers in the database     10,223         2,640
+Cell area                        5,610 um2      5,058 um2
+Utilization                      69%            63%
+Setup WNS, slow                  +0.17 ps       +0.15 ps
+Hold WNS, fast                   +10.0 ps       +10.0 ps
+Global-route overflow            0              0
+================================ ============== ==============
+
+The outline of specification 4.4 is derived from this cell area. Not run:
+detailed routing of this database (``pictures/router_tile_r16.png``).

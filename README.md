@@ -11,7 +11,7 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/router_tile_r12.png" width="360" alt="router_tile after global routing, r12">
+<img src="runs/pictures/router_tile_r16.png" width="360" alt="router_tile after global routing, r16">
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43. The
 tile has been through scan, its clock tree and global routing with timing
@@ -27,10 +27,10 @@ recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, after global routing, slow corner, 5% OCV | 909 ps | setup WNS +0.17 ps, hold WNS +10.0 ps (estimated wires) | r12, b47ec7c |
+| Core clock, tile, after global routing, slow corner, 5% OCV | 909 ps | setup WNS +0.15 ps, hold WNS +10.0 ps (estimated wires) | r16, 34dcb73 |
 | Tile clock tree | port registers within 45 ps of the mean | 314.6 to 363.9 ps, mean 335.1 ps (slow) | r12, b47ec7c |
 | Core clock, top, after its clock tree | 909 ps | setup WNS -231.6 ps, hold WNS -256.6 ps | r14, b6b6d5d |
-| Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing 16,710 violations after its first iteration, 2,670 after its second | r12, b47ec7c |
+| Tile routing | no overflow, no DRC | global routing overflow 0 (r16); detailed routing of r12 at 16,710 violations after its first iteration, 2,670 after its second | r12, b47ec7c; r16, 34dcb73 |
 | Top routing | no overflow, no DRC | global routing overflow in the central channel, not converged in three rounds of extra iterations | r14, b6b6d5d |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
@@ -40,7 +40,7 @@ recorded in [runs/](runs/README.rst).
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
 | Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 4de3ce0 |
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
-| Tile utilization | 54% | 69% after global routing in a 89.91 um core; outline at freeze 102.06 um core | r12, b47ec7c |
+| Tile utilization | 54% | 63% after global routing in a 89.91 um core; outline at freeze 96.93 um core | r16, 34dcb73 |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
 | SLVT share | at most 32% of cells | tile 9.2%, top with its tiles 10.1% | r12 and r14, cell_shares.py |
 | Flops behind clock gates | at least 85% | tile 97.4%, top with its tiles 97.5% | r12 and r14, cell_shares.py |
@@ -49,7 +49,7 @@ recorded in [runs/](runs/README.rst).
 | Idle power | at most 15% of full load | not measured | open |
 | Two ports at half injection | at most 35% of full load | not measured | open |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | not measured | open |
-| Tile cells | 25,600 planned | 36,565 after global routing | r12, b47ec7c |
+| Tile cells | 25,600 planned | 28,984 after global routing (taps aside), 2,640 of them hold buffers | r16, 34dcb73 |
 | Top's own cells | 11,800 planned | 29,336 after its clock tree | r14, b6b6d5d |
 
 ## Closed and open
@@ -64,13 +64,13 @@ and the tile's clock tree and global routing with timing met.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the tile's detailed routing, which converges slowly at 69% utilization
-  (16,710 violations after its first iteration, 2,670 after its second);
-  10,223 hold buffers raised it from 56%. They come from scan paths between
-  clock leaves and from the tile inputs' minimum delay of 0, and stitching
-  the chains by leaf after the tree, with a 25 ps minimum on the tile's
-  functional inputs, cut the hold buffers after the tree from 6,938 to
-  2,563 (r12, r15, r16); the next build of the tile takes both;
+- the tile's detailed routing. At 69% utilization (r12) it converged
+  slowly: 16,710 violations after its first iteration, 2,670 after its
+  second. Its 10,223 hold buffers came from scan paths between clock
+  leaves and from the inputs' minimum delay of 0 (r15). With the chains
+  stitched along the leaves and a 25 ps minimum on the functional inputs,
+  r16 needs 2,640 and ends global routing at 63%; it is not yet routed in
+  detail;
 - the top's clock tree: its gated branches spread over 300 ps, and neither
   balancing scheme tried in r13 closes; r14 repairs setup alone so that the
   first pass reaches routing;
