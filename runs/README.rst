@@ -139,7 +139,7 @@ marks a figure the run did not reach.
      - 0
      - +10.0
      - 0
-     - 16,710 after iteration 0, 2,670 after iteration 1
+     - 16,710, 2,670 and 2,116 after iterations 0 to 2
      - 5,610 um2, 69%, 10,223 hold buffers
    * - r13
      - b47ec7c

@@ -34,7 +34,8 @@ The database then holds 10,223 hold buffers (745 um2) and 1,771 clock-tree
 buffers and loads (296 um2), which took the tile from 56% to 69%
 utilization.
 Detailed routing then started with 16,710 violations after its first
-iteration, and each further iteration took about 50 minutes on 8 threads.
+iteration, 2,670 after its second and 2,116 after its third, each further
+iteration taking 45 to 60 minutes on 8 threads. It was stopped there.
 
 ================================ ============ ============
 Figure                           r10          r12

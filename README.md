@@ -30,7 +30,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, after global routing, slow corner, 5% OCV | 909 ps | setup WNS +0.15 ps, hold WNS +10.0 ps (estimated wires) | r16, 34dcb73 |
 | Tile clock tree | port registers within 45 ps of the mean | 314.6 to 363.9 ps, mean 335.1 ps (slow) | r12, b47ec7c |
 | Core clock, top, after its clock tree | 909 ps | setup WNS -231.6 ps, hold WNS -256.6 ps | r14, b6b6d5d |
-| Tile routing | no overflow, no DRC | global routing overflow 0 (r16); detailed routing of r12 at 16,710 violations after its first iteration, 2,670 after its second | r12, b47ec7c; r16, 34dcb73 |
+| Tile routing | no overflow, no DRC | global routing overflow 0 (r16); detailed routing of r12 at 16,710 violations after its first iteration, 2,670 after its second, 2,116 after its third | r12, b47ec7c; r16, 34dcb73 |
 | Top routing | no overflow, no DRC | global routing overflow in the central channel, not converged in three rounds of extra iterations | r14, b6b6d5d |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
@@ -66,7 +66,7 @@ Open, each with its figure in `signoff/pending` or above:
 
 - the tile's detailed routing. At 69% utilization (r12) it converged
   slowly: 16,710 violations after its first iteration, 2,670 after its
-  second. Its 10,223 hold buffers came from scan paths between clock
+  second and 2,116 after its third. Its 10,223 hold buffers came from scan paths between clock
   leaves and from the inputs' minimum delay of 0 (r15). With the chains
   stitched along the leaves and a 25 ps minimum on the functional inputs,
   r16 needs 2,640 and ends global routing at 63%; it is not yet routed in
