@@ -41,26 +41,35 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core side is sqrt(cell area / 0.54) of the synthesized tile with its
-# flops grown to scan flops, rounded up to the row height ('make tile-side'
-# prints it). The die adds a margin of four rows on every side for the pins
-# and end caps.
-export TILE_CORE_SIDE ?= 89.91
+# The core side is the outline of the specification (4.4 RTL freeze and
+# tile outline): 54% of the cell area of the tile as routed, with its clock
+# tree, scan chains and hold buffers, rounded up to the row height. The
+# first estimate from synthesis ('make tile-side') gave 89.91 um, where the
+# routed tile reached 63%. The die adds a margin of four rows on every side
+# for the pins and end caps.
+export TILE_CORE_SIDE ?= 96.93
 export TILE_MARGIN     = 1.08
 export TILE_SIDE       = $(shell awk 'BEGIN { printf "%.2f", $(TILE_CORE_SIDE) + 2 * $(TILE_MARGIN) }')
 export DIE_AREA        = 0 0 $(TILE_SIDE) $(TILE_SIDE)
 export CORE_AREA       = $(TILE_MARGIN) $(TILE_MARGIN) \
                          $(shell awk 'BEGIN { printf "%.2f %.2f", $(TILE_CORE_SIDE) + $(TILE_MARGIN), $(TILE_CORE_SIDE) + $(TILE_MARGIN) }')
 
-# Placed utilization that scripts/check_floorplan.py accepts: the 54% of the
-# synthesized cells plus port buffers and placement repair
-export TILE_UTILIZATION_RANGE = 0.50 0.60
+# Placed utilization that scripts/check_floorplan.py accepts. The placed
+# tile took 4,532 um2 (r12), 48% of this core; the clock tree and the hold
+# buffers bring it to the 54% that set the outline.
+export TILE_UTILIZATION_RANGE = 0.44 0.58
 
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
+
+# Global-route capacity per layer. The detailed router's misses on r12 sat
+# on M2 (eolKeepOut and end-of-line, 941 of 2,116) and M3 (spacing), while
+# M5 and M6 carried 12% of the wire: M2 is kept for pin access and the
+# wires go higher.
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 
 # Full scan
 # Flops become their SDFH twins after the floorplan (sourced by
