@@ -34,10 +34,19 @@ all: finish-router_tile views-router_tile finish-noc_fabric
 # ----------------------------------------------------------------------------
 define stage_rule
 .PHONY: $(1)-$(2)
-$(1)-$(2): $(if $(filter noc_fabric,$(2)),views-router_tile)
+$(1)-$(2): $(if $(filter noc_fabric,$(2)),views-router_tile $(if $(filter route finish,$(1)),hold-noc_fabric))
 	$$(call orfs,$(2)) $(1)
 endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(block)))))
+
+# The top's hold repair runs after its tree stage in a session of its own,
+# with the fast corner alone (flow/common/hold_repair.tcl)
+.PHONY: hold-noc_fabric
+hold-noc_fabric: $(call results,noc_fabric)/4_2_hold.odb
+
+$(call results,noc_fabric)/4_2_hold.odb: flow/common/hold_repair.tcl | cts-noc_fabric
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl CORNERS=fast \
+	    RUN_LOG_NAME_STEM=4_2_hold
 
 # ----------------------------------------------------------------------------
 # Tile views for the top

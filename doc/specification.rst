@@ -529,10 +529,17 @@ register near the east edge. The tile routes on M1 to M6 and has its power
 pins on M6.
 
 The top places the tiles in a 2x4 array with channels of at most 10 um, the
-north row mirrored, a west column of about 20 um for the AXI slave, registers
+north row mirrored, a west column of 30 um for the AXI slave, registers
 and counters, and strips of about 10 um along the north and south edges for
-the local-port retiming. Signals route to M7. M8 and M9 carry the power mesh,
-fed from bumps at a 50 um pitch per rail.
+the local-port retiming. The AXI slave, the counters, the reset
+synchronizers and the AXI clock gate are held in the west column by an
+inclusive placement region. The counters and the slave took 2,135 um2 when
+placed (r11), which would fill a 20 um column to about 50% before the
+clock tree and repair; left free, the placer spilled the counters into the
+channels (r14). The column is 30 um wide. Other cells, and the buffers
+that later stages add, may also stand in it.
+Signals route to M7. M8 and M9 carry the power mesh, fed from bumps at a
+50 um pitch per rail.
 
 4.4 RTL freeze and tile outline
 -------------------------------
@@ -552,11 +559,12 @@ core must be sqrt(5,058 / 0.54) = 96.78 um, rounded up to 359 rows of
 Outline           Core          Die
 ================= ============= ===================
 Tile              96.93 um      99.09 um
-Top (2x4 array)   --            450.06 x 228.08 um
+Top (2x4 array)   --            460.06 x 228.08 um
 ================= ============= ===================
 
-The top's die follows with the same west column (20 um), channels
-(9.9 um), strips (10 um) and east margin (4 um). Of the routed area, 2,640
+The top's die follows with a west column of 30 um (section 4.3),
+channels of 9.9 um, strips of 10 um and an east margin of 4 um. This
+outline is the one implemented from run r17 on. Of the routed area, 2,640
 hold buffers take 193 um2 and the clock tree 324 um2. Before the chains
 were stitched along the leaves and the functional inputs were given a
 25 ps minimum delay, the tile needed 10,223 hold buffers and 5,610 um2

@@ -42,6 +42,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains_restitched.rpt w]
 puts $report [format "%-6s %-7s %-26s %s" chain length leaves "first, last"]
 
 set scan_inputs {}
+set hop_buffers {}
 foreach term [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
         lappend scan_inputs [list $chain $term]
@@ -51,15 +52,25 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
     lassign $entry chain term
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-    # The chain as stitched, from its input port
+    # The chain as stitched, from its input port. Placement repair may have
+    # put a buffer on a long hop (chain 32 of the top, r18): the walk passes
+    # it, and a buffer left without loads by the new order is removed.
     set flops {}
     set net [$term getNet]
     while {$net ne "NULL"} {
         set next ""
+        set buffer ""
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set next [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
             }
+        }
+        if {$next eq "" && $buffer ne ""} {
+            lappend hop_buffers $buffer
+            set net [[$buffer findITerm Y] getNet]
+            continue
         }
         if {$next eq ""} break
         lappend flops $next
@@ -117,4 +128,16 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
         "[[lindex $order 0] getName], [[lindex $order end] getName]"]
     utl::info FLW 955 "Scan chain $chain: [llength $order] flops over [dict size $leaves] clock leaves."
 }
+
+# Buffers of the old hops that the new order left without loads
+set removed 0
+foreach buffer [lsort -unique $hop_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+puts $report "hop buffers passed: [llength [lsort -unique $hop_buffers]], removed: $removed"
 close $report

@@ -71,7 +71,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 # tile rows, which are separated by one channel. Channels are set 0.1 um
 # under their 10 um limit, since place_macro snaps each tile to the M5 grid.
 TILE_SIDE := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(TILE_VIEWS_DIR)/router_tile.lef 2>/dev/null)
-export FABRIC_WEST_COLUMN = 20.0
+export FABRIC_WEST_COLUMN = 30.0
 export FABRIC_CHANNEL     = 9.9
 export FABRIC_STRIP       = 10.0
 export FABRIC_EAST_MARGIN = 4.0
@@ -104,6 +104,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/release_region.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_place.tcl
 export PLACE_DENSITY = 0.55
 
@@ -113,17 +114,32 @@ export PLACE_DENSITY = 0.55
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
 export CLOCK_BALANCE_TCL      = $(BLOCK_DIR)/clock_balance.tcl
+export BALANCE_GATES          = 1
+export SCAN_RESTITCH_TCL      = $(FLOW_COMMON_DIR)/scan_restitch.tcl
 export TILE_VIEWS_DIR
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 
-# The top's gated branches spread over 300 ps, and hold repair on that tree
-# stopped at 7,447 buffers with RSZ-0060 (r13). Until the tree is balanced,
-# the tree stage repairs setup alone and global routing repairs nothing, so
-# that the first pass reaches GDS with its hold misses listed.
-export CTS_REPAIR_SETUP_ONLY  = 1
+# With both corners loaded, the divided AXI clock takes the slow corner's
+# latency at the fast corner too, and hold repair stopped at 7,476 buffers
+# with RSZ-0060 (r18). The tree stage repairs setup alone, hold is repaired
+# in a session with the fast corner alone (hold_repair.tcl, 'make
+# hold-noc_fabric'), and global routing repairs nothing. The top needs
+# about 6,500 hold buffers, over the resizer's default of 20% of its cells.
+export CTS_REPAIR_SETUP_ONLY   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_MAX_BUFFER_PERCENT = 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The global router counted up to 1,888 overflowing gcells at the west edge
+# of the first tile column and did not converge (r18), most of them of
+# capacity 0 at the edge of the tile's abstract, which the detailed router
+# reaches from the halo. Global routing therefore hands its result on with
+# the congestion, and the detailed router judges it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Final report
