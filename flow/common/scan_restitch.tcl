@@ -38,6 +38,34 @@ proc restitch_tour {entries x y} {
     return $tour
 }
 
+# The next flop of a chain from a net, or "end" at its output port,
+# through up to 16 repeaters; a buffer that leads to neither is a
+# functional load of the same output
+proc restitch_hop {net scan_out depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list [$iterm getInst] {}]
+        }
+    }
+    if {[$scan_out getNet] eq $net} {
+        return [list end {}]
+    }
+    if {$depth >= 16} {
+        return [list "" {}]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lassign [restitch_hop $output $scan_out [expr {$depth + 1}]] next buffers
+        if {$next ne ""} {
+            return [list $next [linsert $buffers 0 $inst]]
+        }
+    }
+    return [list "" {}]
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains_restitched.rpt w]
 puts $report [format "%-6s %-7s %-26s %s" chain length leaves "first, last"]
 
@@ -56,23 +84,22 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
     # put a buffer on a long hop (chain 32 of the top, r18): the walk passes
     # it, and a buffer left without loads by the new order is removed.
     set flops {}
+    set start_buffers {}
+    set end_buffers {}
     set net [$term getNet]
     while {$net ne "NULL"} {
-        set next ""
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$next eq "" && $buffer ne ""} {
-            lappend hop_buffers $buffer
-            set net [[$buffer findITerm Y] getNet]
-            continue
-        }
+        lassign [restitch_hop $net $scan_out 0] next buffers
         if {$next eq ""} break
+        if {$next eq "end"} {
+            set end_buffers $buffers
+            set net [$scan_out getNet]
+            break
+        }
+        if {[llength $flops] == 0} {
+            set start_buffers $buffers
+        } else {
+            lappend hop_buffers {*}$buffers
+        }
         lappend flops $next
         set net [[$next findITerm QN] getNet]
     }
@@ -116,13 +143,24 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
     foreach flop $flops {
         [$flop findITerm SI] disconnect
     }
+    # The input port keeps its buffers too
     set source [$term getNet]
+    if {[llength $start_buffers] > 0} {
+        set source [[[lindex $start_buffers end] findITerm Y] getNet]
+    }
     foreach flop $order {
         [$flop findITerm SI] connect $source
         set source [[$flop findITerm QN] getNet]
     }
-    $scan_out disconnect
-    $scan_out connect $source
+    # The output port keeps its buffers
+    if {[llength $end_buffers] > 0} {
+        set port_input [[lindex $end_buffers 0] findITerm A]
+        $port_input disconnect
+        $port_input connect $source
+    } else {
+        $scan_out disconnect
+        $scan_out connect $source
+    }
 
     puts $report [format "%-6s %-7s %-26s %s" $chain [llength $order] [dict size $leaves] \
         "[[lindex $order 0] getName], [[lindex $order end] getName]"]
