@@ -564,8 +564,9 @@ Top (2x4 array)   --            460.06 x 228.08 um
 
 The top's die follows with a west column of 30 um (section 4.3),
 channels of 9.9 um, strips of 10 um and an east margin of 4 um. This
-outline is the one implemented from run r17 on. Of the routed area, 2,640
-hold buffers take 193 um2 and the clock tree 324 um2. Before the chains
+outline is the one implemented from run r17 on, where the routed tile's
+cells take 4,956 um2, 52.7% of the core. Of the area of r16, 2,640 hold
+buffers take 193 um2 and the clock tree 324 um2. Before the chains
 were stitched along the leaves and the functional inputs were given a
 25 ps minimum delay, the tile needed 10,223 hold buffers and 5,610 um2
 (run r12).

@@ -181,3 +181,33 @@ marks a figure the run did not reach.
      - 0
      - --
      - 5,058 um2, 63%, 2,640 hold buffers
+   * - r17
+     - e507322
+     - router_tile
+     - outline of the freeze (96.93 um core), detailed routing capped at three iterations
+     - -0.92
+     - -1.6
+     - +9.8
+     - 0
+     - 13,580, 2,094, 1,818 and 62 after iterations 0 to 3 (capped)
+     - 4,993 um2, 53%, 2,204 hold buffers
+   * - r18
+     - ddf8c5f, before the display registers joined the group
+     - noc_fabric
+     - west column region, hold stage at the fast corner, global routing not converged
+     - -202.4
+     - --
+     - +10.0
+     - mouth of the central channel, 1,888 to 874 gcells
+     - --
+     - 82,348 um2 with tiles, 80%; 6,513 hold buffers
+   * - r19
+     - 95e1325
+     - noc_fabric
+     - display registers in the west column, global routing, detailed routing
+     - -145.6
+     - -1,724.9
+     - +9.5
+     - 0
+     - --
+     - 82,353 um2 with tiles placed; 7,856 hold buffers

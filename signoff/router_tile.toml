@@ -57,9 +57,14 @@ input_ns  = [0.025, 0.454]
 output_ns = [0.0, 0.454]
 
 [[timing.port]]
-name      = ["*"]
+name      = ["scan_en", "scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.025, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
