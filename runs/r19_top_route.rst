@@ -63,3 +63,44 @@ register belongs to the display module and went into the west column with
 it; and the tiles' event lines into the sideband's clock gates (-34.6 ps).
 Five slow-corner hold endpoints miss by up to 14.7 ps, which the
 fast-corner hold stage does not see.
+
+Detailed routing, finish and sign-off
+-------------------------------------
+
+A first detailed routing with DETAILED_ROUTE_END_ITERATION = 6 left
+10,394 violations after its first iteration, which took 36 minutes on 6
+threads beside the tile's routing. At that rate the remaining iterations
+would not end within the session, so routing was run again with
+DETAILED_ROUTE_END_ITERATION = 0 (its first iteration only, 43 minutes),
+and the top was finished against the final views of the r17 tile, whose
+GDS it merges:
+
+::
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     M6     M7
+   Short              878    211      2    222     19     70     54      0
+   eolKeepOut        2241    369      0    292      0     24      6      3
+   Recheck           2002   1327      0    341      0     92     25      1
+   finish report_worst_slack   worst slack max -348.41
+   finish report_tns           tns max -3827.29
+
+The picture (``pictures/noc_fabric_r19.png``) shows the counters and the
+display registers in the west column and the hold buffers, 7,695 of them,
+in the strips beside the local ports and in the column.
+
+The whole ``signoff run signoff/noc_fabric.toml --record`` (commit
+95e1325) was started on this layout. Its first results:
+
+::
+
+   OPEN  structure    4 of 6    axi_bresp[0], axi_rresp[0] constant; 11 AXI inputs unread
+   OPEN  electrical   0 of 13   slew up to 0.995 ns on 309 pins (slow), 51.5 fF on one pin
+   OPEN  slack        32 of 42  setup/func/SS -0.398 ns, scan_in[22] to u_tile_r1_c1/scan_in[2]
+                                hold/func/SS -0.092 ns, u_tile_r1_c0/event_wake[22] to the sideband register
+   OPEN  gatesim      0 of 22   assertions in the tiles' RTL at time 0 of the starts from seed 2 and all ones
+
+The hold misses against the final tile views (202 endpoints at the slow
+corner, 531 at the fast) lie between the tiles' event and wake outputs and
+the sideband registers in the strips: the hold stage repaired them against
+the views of the tile's tree stage. The slew misses are long routes after
+one routing iteration, which no repair after global routing shortened.

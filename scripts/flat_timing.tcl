@@ -40,8 +40,10 @@ set tile_dir    [setting FLAT_TILE_DIR build/signoff/$tile_design]
 
 set top_netlist  [require_file [setting FLAT_TOP_NETLIST $top_dir/layout/final.v]]
 set tile_netlist [require_file [setting FLAT_TILE_NETLIST $tile_dir/layout/final.v]]
-set top_spef     [require_file [setting FLAT_TOP_SPEF $top_dir/parasitics/$corner.spef]]
-set tile_spef    [require_file [setting FLAT_TILE_SPEF $tile_dir/parasitics/$corner.spef]]
+# Sign-off names its extractions by corner: SS and FF
+set spef_name    [dict get {slow SS fast FF} $corner]
+set top_spef     [require_file [setting FLAT_TOP_SPEF $top_dir/parasitics/$spef_name.spef]]
+set tile_spef    [require_file [setting FLAT_TILE_SPEF $tile_dir/parasitics/$spef_name.spef]]
 set sdc_file     [require_file [setting FLAT_SDC constraints/$top_design.func.sdc]]
 set out_dir      [file normalize [setting FLAT_OUT_DIR build/flat_timing]]
 

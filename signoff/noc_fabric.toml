@@ -64,3 +64,21 @@ reason = "scan flip-flops replace plain ones and the chains are stitched after p
 module = "lookahead_route"
 text   = ["ROUTE_WIDTH'(PORT_SOUTH): lookahead = vertical_port;"]
 reason = "no flit is routed south in the 2x4 mesh: xy_route never returns the south port for row 0 or for the mirrored row 1, and every route field on a tile input comes from xy_route, in the local retiming or in the upstream tile's lookahead"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only (interface 7.2), whose low bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned offsets (interface 7.1), so the byte offset selects nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register bit lies above EVER_ON's bit 24, and counters clear whatever the data (interface 7.1)"
