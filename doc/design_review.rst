@@ -61,8 +61,10 @@ marked so.
        so a phantom flit can leave after reset.
      - serious
      - The reset opens every clock gate and lasts at least four cycles.
-     - bench run pulse passes on the RTL; the random starts of gate
-       simulation are not run yet
+     - bench run pulse passes on the RTL; in the gate-level runs of r17
+       and r19 the starts from seed 1 pass, and those from other seeds and
+       from all ones stop on RTL assertions at time 0, before the bench's
+       reset
    * - DR-7
      - A 25,600-cell tile does not fit an 80 um square at 54% utilization.
      - serious
@@ -70,7 +72,7 @@ marked so.
      - run r05: 55.9% placed in a core of 89.91 um, sized with the scan
        flops; run r16: 63% after the clock tree and global routing, so the
        outline at freeze is taken from the routed cell area
-       (specification 4.4)
+       (specification 4.4); run r17: 52.7% routed in that outline
    * - DR-8
      - With 13% of flip-flops clocked every cycle, idle power exceeds 15% of
        full load.

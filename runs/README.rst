@@ -184,13 +184,13 @@ marks a figure the run did not reach.
    * - r17
      - e507322
      - router_tile
-     - outline of the freeze (96.93 um core), detailed routing capped at three iterations
-     - -0.92
-     - -1.6
-     - +9.8
+     - outline of the freeze (96.93 um core), detailed routing capped at four iterations, GDS, whole sign-off run
+     - -7.3 (sign-off, func)
+     - -72.4
+     - -16.0 shift fast (sign-off); met with the shift SDC of e7013eb
      - 0
      - 13,580, 2,094, 1,818 and 62 after iterations 0 to 3 (capped)
-     - 4,993 um2, 53%, 2,204 hold buffers
+     - 4,956 um2 routed, 52.7%, 2,204 hold buffers
    * - r18
      - ddf8c5f, before the display registers joined the group
      - noc_fabric
@@ -204,10 +204,10 @@ marks a figure the run did not reach.
    * - r19
      - 95e1325
      - noc_fabric
-     - display registers in the west column, global routing, detailed routing
-     - -145.6
-     - -1,724.9
-     - +9.5
+     - display registers in the west column, one detailed-routing iteration, GDS, whole sign-off run
+     - -398 (sign-off, func)
+     - -4,119
+     - -92 slow, -76 fast (sign-off)
      - 0
-     - --
+     - 10,394 after iteration 0; 637 shorts in sign-off's trace
      - 82,353 um2 with tiles placed; 7,856 hold buffers

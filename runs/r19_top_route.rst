@@ -104,3 +104,21 @@ corner, 531 at the fast) lie between the tiles' event and wake outputs and
 the sideband registers in the strips: the hold stage repaired them against
 the views of the tile's tree stage. The slew misses are long routes after
 one routing iteration, which no repair after global routing shortened.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the final netlists and sign-off's extractions of
+r17 and r19, each tile by its path, one corner a session:
+
+::
+
+   slow  setup WNS   -360.7 ps   top to tile -360.7, tile to top -143.8, top -119.7, tile to tile +128.6, inside a tile +0.3
+   slow  hold  WNS    -86.9 ps   tile to top -86.9 (188 endpoints), top -66.1 (448), inside a tile +20.7
+   fast  setup WNS   -172.4 ps   top to tile -172.4 (5 endpoints)
+   fast  hold  WNS    -83.6 ps   top -83.6 (845), tile to top -75.5 (348), tile to tile -9.3 (54), inside a tile +3.2
+
+Inside a tile, hold keeps 3.2 ps at the fast corner. Between tiles it
+misses by 9.3 ps on 54 endpoints, so the 25 ps minimum that the tiles'
+inputs are constrained with does not hold across the array's clock
+trunk; the tile's hold margin must grow or the trunk's skew shrink.

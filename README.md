@@ -14,11 +14,13 @@ their flits.
 <img src="runs/pictures/noc_fabric_r19_placed.png" width="480" alt="noc_fabric placed, r19">
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43.
-Both levels now run through placement, scan, clock tree, routing and GDS
-in the outline of the freeze. The tile's detailed routing was capped at
-three iterations and ends with design-rule violations; the top misses
-setup on its scan ports and on a few functional paths; and neither level
-has passed a whole `signoff run`.
+Both levels have been through placement, scan, clock tree, routing, GDS
+and a whole `signoff run` in the outline of the freeze (tile r17, top
+r19), and both runs end in SIGNOFF FAIL. The tile's detailed routing was
+capped at four iterations and leaves 4 shorts; the top's at one, which
+leaves thousands of violations. The top misses timing on its scan ports
+and between the tiles' outputs and the strips, and its static drop is
+over its limit in the strips along the die edges.
 
 ## Targets and results
 
@@ -29,10 +31,11 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS -7.3 ps (func, slow, 16 endpoints from rst_n); hold met in func; shift hold -16.0 ps, met once shift mode gives the functional inputs their 25 ps minimum | r17, signoff run on 95e1325 |
 | Tile clock tree | port registers within 45 ps of the mean | 303.7 to 349.6 ps, mean 319.1 ps (slow, estimated wires) | r17, e507322 |
-| Core clock, top, after its tree and hold stage | 909 ps | setup WNS -145.6 ps (scan ports; worst functional -63.6 ps), hold WNS +9.5 ps fast (estimated wires) | r19, 95e1325 |
+| Core clock, top, signed-off parasitics | 909 ps | setup WNS -398 ps (func, slow: scan ports into the far tiles); hold WNS -92 ps (func, slow: tile event outputs into the strips), -104 ps in shift | r19, signoff run on 95e1325 |
+| Flat timing through the tiles | 909 ps | slow: setup -360.7 ps (top to tile), inside a tile +0.3 ps; hold -86.9 ps (tile to top). Fast: hold -83.6 ps (top), tile to tile -9.3 ps on 54 endpoints, inside a tile +3.2 ps | r17 and r19, flat_timing.tcl |
 | Top clock tree | port registers within 45 ps of the mean | 619.9 to 685.6 ps, mean 642.7 ps (slow, estimated wires) | r19, 95e1325 |
 | Tile routing | no overflow, no DRC | global routing overflow 0; detailed routing capped at four iterations: 13,580, 2,094, 1,818 and 62 violations; sign-off: 4 shorts, 3 DRC markers | r17, e507322 |
-| Top routing | no overflow, no DRC | global routing overflow 0 | r19, 95e1325 |
+| Top routing | no overflow, no DRC | global routing overflow 0; one detailed-routing iteration, 10,394 violations; sign-off LVS traces 637 shorts | r19, 95e1325 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 4de3ce0 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 4de3ce0 |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | signoff coverage, 4de3ce0 |
@@ -50,7 +53,7 @@ recorded in [runs/](runs/README.rst).
 | Tile power, full load | recorded, no limit | 12.83 mW over the bench's full-load window | r17, signoff run on 95e1325 |
 | Idle power | at most 15% of full load | not measured | open |
 | Two ports at half injection | at most 35% of full load | not measured | open |
-| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | not measured | open |
+| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 8.22%, VSS 5.28%; at full load tile 0.30% (VDD), top 6.58% (VDD) | r17 and r19, ir_map.py and signoff ir |
 | Tile cells | 25,600 planned | 28,357 after global routing (taps aside), 2,204 of them hold buffers | r17, e507322 |
 | Top's own cells | 11,800 planned | 36,320 after global routing (taps aside), 7,695 of them hold buffers and 14,464 in the activity counters | r19, 95e1325 |
 
@@ -59,28 +62,32 @@ recorded in [runs/](runs/README.rst).
 Closed: the specification and interface, the protocol models, the reference
 model, the whole RTL at full size and its freeze (specification 4.4, with
 the tile outline derived from the routed tile and now implemented), the
-testbench at both levels with a bench of the tile alone (`signoff run --only
-lock,design,bench,coverage,mutants` passes at both levels), full scan with
-its shift simulation through every chain, the four-state reset simulation,
-the top's floorplan with its logic held in the west column, and global
-routing without overflow at both levels.
+testbench at both levels with a bench of the tile alone (coverage and
+mutants pass in the whole runs of both levels), full scan with its shift
+simulation through every chain, the four-state reset simulation, the
+top's floorplan with its logic held in the west column, global routing
+without overflow at both levels, GDS at both levels, and the tile's
+power and static drop.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the tile's detailed routing, which converges at about 45 minutes an
-  iteration on 8 to 11 threads (r12, r17) and was capped at three
-  iterations, so its GDS carries the remaining violations;
-- the top's setup misses: the scan ports into the far tiles' scan pins,
-  which the functional constraints time at 909 ps although functional
-  operation holds scan enable low; a display row's link status into the
-  far output port, whose east copy went into the west column with its
-  module; and the tiles' event lines into the sideband's clock gates;
-- the top's hold repair runs at the fast corner alone, because with both
-  corners loaded the divided AXI clock reads 190 ps worse than sign-off
-  (r18); five slow-corner hold endpoints miss by up to 14.7 ps;
-- a whole `signoff run` at both levels, with DRC and LVS;
-- the power ratios, the IR maps and flat timing across the hierarchy, whose
-  scripts are written and seen to fail on bad inputs (`make test-measure`).
+- detailed routing: the tile converges at about 45 minutes an iteration
+  and was capped at four (62 violations, 4 shorts); the top had one
+  iteration (10,394 violations, 637 shorts in sign-off's trace);
+- gate-level runs: RTL assertions in the counters and the tiles' ports
+  fire at time 0 of the starts from random and all-ones state, before the
+  bench's reset, at both levels;
+- the top's timing: the scan ports into the far tiles' scan pins, which
+  functional constraints time at 909 ps through the tile's timing model;
+  hold between the tiles' event outputs and the strips, which the hold
+  stage repaired against the views of the tile's tree stage; and the
+  long routes that one routing iteration leaves (slew up to 0.995 ns);
+- the tile's 16 setup endpoints at -7.3 ps and the scan outputs that its
+  restitch left without port buffers (kept by the flow since 95e1325);
+- the top's static drop (6.58% of VDD at full load), worst in the strips
+  along the die edges;
+- the power ratios, measured by `scripts/power_ratios.py`, which did not
+  fit this pass at the top.
 
 ## Using the repository
 
