@@ -122,3 +122,27 @@ Inside a tile, hold keeps 3.2 ps at the fast corner. Between tiles it
 misses by 9.3 ps on 54 endpoints, so the 25 ps minimum that the tiles'
 inputs are constrained with does not hold across the array's clock
 trunk; the tile's hold margin must grow or the trunk's skew shrink.
+
+The whole run ended after 49 minutes, most of them in DRC over 197
+windows:
+
+::
+
+   OPEN  drc          3 of 19 items passed   M4.AUX.3 (128), M4.S.2 (118), M4.S.1 (114) in the west column
+   OPEN  lvs          6 of 7 items passed    637 shorts, VDD to VSS among them
+   OPEN  clocks       8 of 13 items passed   port_skew 77.7 ps (at most 45.45), 330 of 1488 port registers
+   OPEN  ir           0 of 2 items passed    drop/VDD 6.58% (at most 1.9), drop/VSS 4.22%
+   OPEN  levels       0 of 1 items passed    router_tile's report says FAIL
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL noc_fabric (not signed off): 10 passed; ...
+
+================================ ==============
+Figure, whole run                r19
+================================ ==============
+Setup WNS, func, slow            -398.3 ps
+Hold WNS, shift, slow            -103.7 ps
+Power, full load                 118.24 mW (tiles at 12.83 mW each)
+Static drop, VDD, full load      6.58%
+Wire length                      338,800 um
+Own cell area                    4,440 um2
+================================ ==============

@@ -50,7 +50,7 @@ recorded in [runs/](runs/README.rst).
 | Flops behind clock gates | at least 85% | tile 97.4% | r17, cell_shares.py |
 | Scan shift through every chain | all chains | tile 4 of 4 | r17, scan_shift_sim.py |
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py, 5a41a43 |
-| Tile power, full load | recorded, no limit | 12.83 mW over the bench's full-load window | r17, signoff run on 95e1325 |
+| Power, full load | recorded, no limit | tile 12.83 mW, top with its tiles 118.24 mW, over the bench's full-load window | r17 and r19, signoff runs on 95e1325 |
 | Idle power | at most 15% of full load | not measured | open |
 | Two ports at half injection | at most 35% of full load | not measured | open |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 8.22%, VSS 5.28%; at full load tile 0.30% (VDD), top 6.58% (VDD) | r17 and r19, ir_map.py and signoff ir |
