@@ -11,7 +11,7 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r19_placed.png" width="480" alt="noc_fabric placed, r19">
+<img src="runs/pictures/noc_fabric_r19.png" width="480" alt="noc_fabric routed, r19">
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43.
 Both levels have been through placement, scan, clock tree, routing, GDS
@@ -46,12 +46,12 @@ recorded in [runs/](runs/README.rst).
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
 | Tile utilization | 54% | 52.7% routed (4,956 of 9,395 um2) in the 96.93 um core of the freeze | r17, signoff run on 95e1325 |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 11.4% | r17, cell_shares.py |
-| Flops behind clock gates | at least 85% | tile 97.4% | r17, cell_shares.py |
-| Scan shift through every chain | all chains | tile 4 of 4 | r17, scan_shift_sim.py |
+| SLVT share | at most 32% of cells | tile 11.4%, top with its tiles 11.4% | r17 and r19, cell_shares.py |
+| Flops behind clock gates | at least 85% | tile 97.4%, top with its tiles 97.5% | r17 and r19, cell_shares.py |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 (tile chains inside the top) | r17 and r19, scan_shift_sim.py |
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py, 5a41a43 |
 | Power, full load | recorded, no limit | tile 12.83 mW, top with its tiles 118.24 mW, over the bench's full-load window | r17 and r19, signoff runs on 95e1325 |
-| Idle power | at most 15% of full load | not measured | open |
+| Idle power | at most 15% of full load | tile 12.4% (1.59 of 12.83 mW); top not measured | r17, power_ratios.py |
 | Two ports at half injection | at most 35% of full load | not measured | open |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 8.22%, VSS 5.28%; at full load tile 0.30% (VDD), top 6.58% (VDD) | r17 and r19, ir_map.py and signoff ir |
 | Tile cells | 25,600 planned | 28,357 after global routing (taps aside), 2,204 of them hold buffers | r17, e507322 |
