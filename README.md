@@ -52,7 +52,7 @@ recorded in [runs/](runs/README.rst).
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py, 5a41a43 |
 | Power, full load | recorded, no limit | tile 12.83 mW, top with its tiles 118.24 mW, over the bench's full-load window | r17 and r19, signoff runs on 95e1325 |
 | Idle power | at most 15% of full load | tile 12.4% (1.59 of 12.83 mW); top not measured | r17, power_ratios.py |
-| Two ports at half injection | at most 35% of full load | not measured | open |
+| Two ports at half injection | at most 35% of full load | tile u_tile_r0_c2 at 40.7% of its full load (5.22 of 12.83 mW), which the target judges at the top only; top not measured | r17, power_ratios.py |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 8.22%, VSS 5.28%; at full load tile 0.30% (VDD), top 6.58% (VDD) | r17 and r19, ir_map.py and signoff ir |
 | Tile cells | 25,600 planned | 28,357 after global routing (taps aside), 2,204 of them hold buffers | r17, e507322 |
 | Top's own cells | 11,800 planned | 36,320 after global routing (taps aside), 7,695 of them hold buffers and 14,464 in the activity counters | r19, 95e1325 |
