@@ -22,3 +22,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9820                         # square outline at 54% utilization: 99.09 um die of the specification's RTL freeze
