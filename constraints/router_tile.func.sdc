@@ -65,6 +65,20 @@ set_input_delay  {*}$core_clock -min 25  $functional_inputs
 set_output_delay {*}$core_clock -max 455 [all_outputs]
 set_output_delay {*}$core_clock -min 0   [all_outputs]
 
+# The other end of that budget: every functional output changes no earlier
+# than 25 ps after the tile's mean clock arrival, so that a neighbouring
+# tile's inputs see the minimum they assume. Flat timing of r17 in r19 read
+# -9.3 ps of hold tile to tile on 54 endpoints at the fast corner, where the
+# outputs had only a minimum of 0. The scan outputs keep 0, as the scan
+# inputs do.
+set functional_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+        lappend functional_outputs $port
+    }
+}
+set_output_delay {*}$core_clock -min -25 $functional_outputs
+
 # Display stage
 # The display register drives disp_out_* within 250 ps of its clock, so
 # that the east tile of a row reaches the die edge within its 500 ps.
