@@ -18,16 +18,9 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# The implementation flow reads this file without SIGNOFF_MODE and leaves
-# scan_en free, so that the shift paths get hold repair in the same pass.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Functional operation holds scan_en low
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # scan_en is a constant in both sign-off modes (low in func, high in
-    # shift), so no setup path starts at it. Its hold paths stay timed.
-    set_false_path -setup -from [get_ports scan_en]
-}
+# Functional operation holds scan_en low. The flow times a merged mode of
+# its own, with scan_en free (router_tile.flow.sdc).
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

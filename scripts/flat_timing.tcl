@@ -101,7 +101,6 @@ foreach tile $tiles {
 # runs. OpenSTA then joins each boundary net's wires inside the tile to the
 # top's. A SPEF read after the first timing update is taken in only in part,
 # and the top's read last would drop the tiles' share of those nets.
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 if {[catch {
     read_spef $top_spef

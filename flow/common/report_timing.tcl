@@ -10,10 +10,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 set tree_built [expr {[string index $::env(REPORT_STAGE) 0] >= 4}]
 set ::clock_tree_built $tree_built
-set ::env(SIGNOFF_MODE) func
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).func.sdc
 
 set report_file $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_$::env(CORNERS).rpt
 set report [open $report_file w]

@@ -43,8 +43,13 @@ export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/lib/noc_pkg.sv \
                             $(sort $(wildcard $(PROJECT_ROOT)/rtl/fabric/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(FLOW_COMMON_DIR)/synth.tcl
-export SDC_FILE           = $(PROJECT_ROOT)/constraints/noc_fabric.func.sdc
-export FLOW_SDC_FILE      = $(SDC_FILE)
+# The flow reads its own merged mode, the functional constraints with
+# scan_en left free (noc_fabric.flow.sdc). It names no clock period, so
+# synthesis gets it here.
+export CONSTRAINTS_DIR      = $(PROJECT_ROOT)/constraints
+export SDC_FILE             = $(CONSTRAINTS_DIR)/noc_fabric.flow.sdc
+export FLOW_SDC_FILE        = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT

@@ -18,8 +18,13 @@ export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/lib/noc_pkg.sv \
                             $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(FLOW_COMMON_DIR)/synth.tcl
-export SDC_FILE           = $(PROJECT_ROOT)/constraints/router_tile.func.sdc
-export FLOW_SDC_FILE      = $(SDC_FILE)
+# The flow reads its own merged mode, the functional constraints with
+# scan_en left free (router_tile.flow.sdc). It names no clock period, so
+# synthesis gets it here.
+export CONSTRAINTS_DIR      = $(PROJECT_ROOT)/constraints
+export SDC_FILE             = $(CONSTRAINTS_DIR)/router_tile.flow.sdc
+export FLOW_SDC_FILE        = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Mapping for speed at the slow corner: the stock full-adder map and the
 # generic ABC pass give slower logic at this clock. ABC_AREA = 1 synthesized
