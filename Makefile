@@ -131,6 +131,15 @@ probe-noc_fabric:
 	        RUN_LOG_NAME_STEM=probe_$$corner || exit 1; \
 	done
 
+# Hold buffers by the path they delay: input ports, top to tile, tile to
+# top, tile to tile, scan and the top's own (flow/common/hold_classes.tcl)
+HOLD_DB ?= 4_2_hold.odb
+
+.PHONY: $(addprefix hold-classes-,$(BLOCKS))
+$(addprefix hold-classes-,$(BLOCKS)): hold-classes-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl HOLD_DB=$(HOLD_DB) \
+	    RUN_LOG_NAME_STEM=hold_classes
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
@@ -189,7 +198,7 @@ SIGNOFF_OUT    = build/signoff
 
 .PHONY: measure scan-shift-router_tile scan-shift-noc_fabric xcheck
 measure: scan-shift-router_tile scan-shift-noc_fabric xcheck shares-router_tile shares-noc_fabric \
-         flat-timing power-ratios ir-map
+         flat-timing power-ratios power-instances ir-map
 
 scan-shift-router_tile:
 	$(PYTHON) scripts/scan_shift_sim.py --top router_tile \
@@ -235,6 +244,13 @@ power-ratios:
 	$(PYTHON) scripts/power_ratios.py router_tile -j $(NUM_CORES)
 	$(PYTHON) scripts/power_ratios.py noc_fabric -j $(NUM_CORES)
 
+# The same ratios with each tile instance replayed on the tile's netlist
+# from its own pins in the fabric bench, and the top's own cells from the
+# runs of power-ratios
+.PHONY: power-instances
+power-instances:
+	$(PYTHON) scripts/instance_power.py --netlist $(call results,router_tile)/$(MEASURE_STAGE).v -j $(NUM_CORES)
+
 # Static drop at 1.25 times full load, from sign-off's drop maps
 .PHONY: ir-map
 ir-map:
@@ -271,6 +287,9 @@ test-measure:
 	! $(PYTHON) scripts/cell_shares.py tests/cases/shares/taps_only.def
 	! $(PYTHON) scripts/power_ratios.py noc_fabric --dry-run --reports tests/cases/power/idle_heavy \
 	    --work build/power/cases
+	! $(PYTHON) scripts/instance_power.py --measured tests/cases/power/missing_tile \
+	    --top-reports tests/cases/power/missing_tile --top-odb tests/cases/power/missing_tile/top_database.txt \
+	    --work build/power_instances/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off
