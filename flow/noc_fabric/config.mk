@@ -81,6 +81,8 @@ export FABRIC_CHANNEL     = 9.9
 export FABRIC_STRIP       = 10.0
 export FABRIC_EAST_MARGIN = 4.0
 export FABRIC_MARGIN      = 1.08
+# Width of each router's sideband region in its strip (floorplan.tcl)
+export FABRIC_SIDEBAND_WIDTH = 30.0
 ifneq ($(TILE_SIDE),)
 export DIE_AREA  = 0 0 \
     $(shell awk 'BEGIN { printf "%.3f %.3f", $(FABRIC_WEST_COLUMN) + 4 * $(TILE_SIDE) + 3 * $(FABRIC_CHANNEL) + $(FABRIC_EAST_MARGIN), 2 * $(FABRIC_STRIP) + 2 * $(TILE_SIDE) + $(FABRIC_CHANNEL) }')
@@ -117,6 +119,15 @@ export PLACE_DENSITY = 0.55
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+
+# Matched trunk along the central channel to the tile pins and the strips'
+# clusters (clock_trunk.tcl): BUFx12 repeaters at most 125 um apart, and
+# BUFx4 stages that delay each strip to its own tile's registers
+export CLOCK_TRUNK            ?= 1
+export CLOCK_TRUNK_TCL         = $(BLOCK_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL        = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING     = 125.0
+export CLOCK_STRIP_DELAY_CELL  = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
 export CLOCK_BALANCE_TCL      = $(BLOCK_DIR)/clock_balance.tcl
 export BALANCE_GATES          = 1
@@ -146,6 +157,7 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 # reaches from the halo. Global routing therefore hands its result on with
 # the congestion, and the detailed router judges it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # The first detailed-routing iteration took 36 to 43 minutes on 6 threads
 # (r19). The flow's routing stops after it, and the ECO stage, which takes

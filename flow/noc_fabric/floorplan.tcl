@@ -36,15 +36,13 @@ foreach tile $tiles {
 }
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-# ----------------------------------------------------------------------------
 # West column
 # ----------------------------------------------------------------------------
 # The activity counters, the AXI slave with its registers, the display
-# input registers, the reset synchronizers and the AXI clock gate go into
-# the west column, where the 1,792 counter bits meet the slave's read
-# multiplexer (specification 4.3). The placer keeps every other cell out of
+# input registers, the reset synchronizers with the core reset's root and
+# west stages, and the AXI clock gate go into the west column, where the
+# 1,792 counter bits meet the slave's read multiplexer (specification
+# 4.3). The placer keeps every other cell out of
 # the region: left outside, the display registers went into the central
 # channel, whose mouth then overflowed in global routing (r18).
 # Left free, the placer spread the counters into the channels, whose
@@ -56,9 +54,11 @@ set core     [$block getCoreArea]
 set core_x0  [$core xMin]
 set core_y0  [$core yMin]
 set core_y1  [$core yMax]
+set core_x1  [$core xMax]
 set um       [expr {double($dbu)}]
 set array_x0 [expr {round($::env(FABRIC_WEST_COLUMN) * $um)}]
 set halo     [expr {round($::env(MACRO_ROWS_HALO_X) * $um)}]
+set halo_y   [expr {round($::env(MACRO_ROWS_HALO_Y) * $um)}]
 
 # The region ends half a micron short of the first tile column's halo,
 # which place_macro may move when it snaps the tiles to the M5 grid.
@@ -79,7 +79,7 @@ set members 0
 foreach instance [$block getInsts] {
     if {[[$instance getMaster] isBlock]} continue
     if {[string match *east_link_up* [$instance getName]]} continue
-    if {[regexp {^(u_counters|u_axi_slave|u_display_r\d|u_core_reset_sync|u_axi_reset_sync|u_divider_reset_sync|u_axi_clock_gate)([/.]|$)} \
+    if {[regexp {^(u_counters|u_axi_slave|u_display_r\d|u_core_reset_sync|core_rst_root_n|west_rst_n|u_axi_reset_sync|u_divider_reset_sync|u_axi_clock_gate)([/.$]|$)} \
             [$instance getName]]} {
         $group addInst $instance
         incr members
@@ -91,6 +91,94 @@ if {$members == 0} {
 utl::info FLW 923 [format "Region west_column holds %d instances in %.2f x %.2f um." $members \
     [expr {($region_x1 - $core_x0) / $um}] [expr {($core_y1 - $core_y0) / $um}]]
 
+
+# ----------------------------------------------------------------------------
+# Strip beside each tile
+# ----------------------------------------------------------------------------
+# Each router's configuration and event registers (gen_sideband[k]) and its
+# reset stage (tile_rst_n[k]) stand in the strip beside the tile's local
+# edge, under the tile's cfg_*, event_* and reset pins in the middle of that
+# edge. Left free, the placer drew them towards the counters in the west
+# column, so that a far tile's events crossed the die straight into the
+# event register's clock gate: setup -109.1 ps on 24 of those gating checks
+# in r24 (u_tile_r0_c3/event_flit[2] to
+# gen_sideband[3].u_sideband.u_event_gate.u_icg/ENA). Once registered beside
+# the tile, the events have a whole cycle to reach the counters' step
+# register. Each region is inclusive and is released after global
+# placement, as the west column's is (release_region.tcl).
+set strip_half_width [expr {round($::env(FABRIC_SIDEBAND_WIDTH) / 2.0 * $um)}]
+set strip_members 0
+foreach tile $tiles {
+    lassign $tile instance row column
+    set k [expr {4 * $row + $column}]
+    set box [$instance getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$row == 0} {
+        set y0 $core_y0
+        set y1 [expr {[$box yMin] - $halo_y}]
+    } else {
+        set y0 [expr {[$box yMax] + $halo_y}]
+        set y1 $core_y1
+    }
+    set region [odb::dbRegion_create $block strip_$k]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$centre - $strip_half_width}] $y0 [expr {$centre + $strip_half_width}] $y1
+    set group [odb::dbGroup_create $region strip_$k]
+    foreach {kind pattern} [list sideband [format {^gen_sideband\\?\[%d\\?\]\.u_sideband[./]} $k] \
+                                 "reset stage" [format {^tile_rst_n\\?\[%d\\?\]} $k]] {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        if {$count == 0} {
+            utl::error FLW 927 "No $kind instance of router $k found for region strip_$k."
+        }
+        incr strip_members $count
+    }
+}
+utl::info FLW 928 [format "Regions strip_0 to strip_7 hold %d instances, %.1f um wide." $strip_members \
+    [expr {2.0 * $strip_half_width / $um}]]
+
+
+# ----------------------------------------------------------------------------
+# Display link status
+# ----------------------------------------------------------------------------
+# Each display row's copy of its link status (east_link_up) drives
+# disp{r}_out_valid on the east edge, level with the central channel, with
+# 500 ps of the cycle left outside. Placed freely between the west column
+# and the edge, it missed by 61.5 ps on placement estimates (r25 trial a).
+# It stands in the channel's east end, beside the east column's tiles.
+set east_x0 $core_x1
+set channel_y0 $core_y1
+set channel_y1 $core_y0
+foreach tile $tiles {
+    lassign $tile instance row column
+    if {$column != 3} continue
+    set box [$instance getBBox]
+    set east_x0 [expr {min($east_x0, [$box xMin])}]
+    if {$row == 0} {
+        set channel_y0 [expr {[$box yMax] + $halo_y}]
+    } else {
+        set channel_y1 [expr {[$box yMin] - $halo_y}]
+    }
+}
+set region [odb::dbRegion_create $block east_status]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $east_x0 $channel_y0 $core_x1 $channel_y1
+set group [odb::dbGroup_create $region east_status]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match *east_link_up* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    }
+}
+if {$count == 0} {
+    utl::error FLW 929 "No east_link_up instance found for region east_status."
+}
 
 source $::env(FABRIC_PINS_TCL)
 
