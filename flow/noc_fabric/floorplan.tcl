@@ -57,8 +57,10 @@ set core_y1  [$core yMax]
 set core_x1  [$core xMax]
 set um       [expr {double($dbu)}]
 set array_x0 [expr {round($::env(FABRIC_WEST_COLUMN) * $um)}]
-set halo     [expr {round($::env(MACRO_ROWS_HALO_X) * $um)}]
-set halo_y   [expr {round($::env(MACRO_ROWS_HALO_Y) * $um)}]
+# ORFS sources this file at its own top level and reads halo_x and halo_y
+# after it, so the rows' halo takes other names
+set halo       [expr {round($::env(MACRO_ROWS_HALO_X) * $um)}]
+set row_halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $um)}]
 
 # The region ends half a micron short of the first tile column's halo,
 # which place_macro may move when it snaps the tiles to the M5 grid.
@@ -115,9 +117,9 @@ foreach tile $tiles {
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$row == 0} {
         set y0 $core_y0
-        set y1 [expr {[$box yMin] - $halo_y}]
+        set y1 [expr {[$box yMin] - $row_halo_y}]
     } else {
-        set y0 [expr {[$box yMax] + $halo_y}]
+        set y0 [expr {[$box yMax] + $row_halo_y}]
         set y1 $core_y1
     }
     set region [odb::dbRegion_create $block strip_$k]
@@ -160,9 +162,9 @@ foreach tile $tiles {
     set box [$instance getBBox]
     set east_x0 [expr {min($east_x0, [$box xMin])}]
     if {$row == 0} {
-        set channel_y0 [expr {[$box yMax] + $halo_y}]
+        set channel_y0 [expr {[$box yMax] + $row_halo_y}]
     } else {
-        set channel_y1 [expr {[$box yMin] - $halo_y}]
+        set channel_y1 [expr {[$box yMin] - $row_halo_y}]
     }
 }
 set region [odb::dbRegion_create $block east_status]
