@@ -224,8 +224,10 @@ shares-noc_fabric:
 	    --macro $(call results,router_tile)/$(MEASURE_STAGE).odb
 
 # Flat timing of the top through its tiles, from sign-off's netlists and
-# parasitics, one corner a session
+# parasitics, one mode and corner a session, each mode with its own
+# constraints
 FLAT_CORNERS      = slow fast
+FLAT_MODES        = func shift
 flat_library_slow = WC_NLDM_LIB_FILES
 flat_library_fast = BC_NLDM_LIB_FILES
 flat_libraries    = $(shell $(call orfs,router_tile) print-$(flat_library_$(1)) | sed -n 's/^$(flat_library_$(1)): //p')
@@ -234,8 +236,10 @@ flat_libraries    = $(shell $(call orfs,router_tile) print-$(flat_library_$(1)) 
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
-	FLAT_CORNER=$* FLAT_LIB_FILES='$(call flat_libraries,$*)' \
-	    timeout 3600 sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+	status=0; for mode in $(FLAT_MODES); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$* FLAT_LIB_FILES='$(call flat_libraries,$*)' \
+	        timeout 3600 sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
 
 # Power of the three workloads from sign-off's power check; the tile's
 # runs come first, since the top counts each tile at its own figure

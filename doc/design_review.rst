@@ -1,6 +1,6 @@
-========================
+=========================
 Whitbyjet-NOC plan review
-========================
+=========================
 
 The plan was reviewed against the statement of work before design started,
 and a second set of cases was worked through it later. Each row below gives a
@@ -150,3 +150,101 @@ marked so.
      - bench run latency compares every WAKE counter with the model;
        idle power 12.6% of full load at the top (scripts/power_ratios.py
        on r24 with the r22 tile)
+   * - DR-17
+     - Each tile assumes a minimum input delay of 25 ps on its functional
+       inputs, but its own outputs were held only to a minimum of 0, so a
+       neighbouring tile's outputs did not guarantee what its inputs assume
+       (flat timing of r17 in r19: hold -9.3 ps tile to tile on 54
+       endpoints, fast corner).
+     - serious
+     - Every functional output of the tile carries a minimum output delay
+       of -25 ps, so it changes no earlier than 25 ps after the tile's
+       mean clock arrival. The scan ports keep 0 at both ends.
+     - tile r25 built with it; flat timing on the final layouts not yet
+       run
+   * - DR-18
+     - A far tile's event lines crossed the die straight into the enable
+       of the event register's clock gate, which checks a gate's clock
+       latency early (setup -109.1 ps on 24 gating checks in r24).
+     - serious
+     - Each router's sideband and reset stage is placed in a region of the
+       strip beside its tile, as the plan has them, and the events reach
+       the counters registered.
+     - r25 trials a and c: no sideband gate among the worst setup paths
+       on placement estimates; whole run of the top not yet made
+   * - DR-19
+     - The top's clock tree, one tree across the die, spread its port
+       registers by 88 ps on estimated wires and 127 ps at global routing
+       (r24), and its hold repair put 684 buffers between the top and the
+       tiles (r25 trial a).
+     - serious
+     - A matched trunk along the central channel feeds the eight tile pins
+       and, behind each column, one cluster per strip, delayed to its own
+       tile's registers (clock_trunk.tcl).
+     - r25 trial c: top registers 577.7 to 634.9 ps (slow) and 330.0 to
+       384.3 ps (fast) on placement estimates; 4,605 hold buffers, none
+       between the top and a tile; global routing and a whole run not yet
+       made
+   * - DR-20
+     - The flow's incremental global routes allow congestion, so a repair
+       that adds congestion would pass unseen into detailed routing.
+     - serious
+     - Each incremental route is checked against the first route's
+       congestion report and fails if it lists more gcells (FLW-0948).
+     - r25, the top's global routing
+   * - DR-21
+     - The strips are delayed to their tiles at the slow corner on
+       placement estimates only, so the skew from a tile's local port into
+       its strip can differ at the fast corner or after routing.
+     - moderate
+     - Open. The probe at global routing reports the tile pins and the
+       top's registers at both corners; the skew from a tile's registers
+       to its strip has no limit of its own beyond sign-off's port skew.
+     - sign-off clocks and hold on the final layout, not yet run
+   * - DR-22
+     - The spine's last buffer drove both branches of the middle split,
+       about 218 um of wire.
+     - moderate
+     - Each branch of the middle split has a buffer of its own.
+     - r25, the top's tree (27 trunk buffers)
+   * - DR-23
+     - The tree builder's list of nets is built from names, so a clock net
+       behind another kind of cell would get no tree.
+     - moderate
+     - Every clock pin must hang on a listed net or a trunk net, or the
+       stage stops (FLW-0943).
+     - r25, the top's tree
+   * - DR-24
+     - A strip's delay chain could end capped, or a stage of too little
+       delay could give none, with only a printed line.
+     - moderate
+     - The stage stops on a stage under 5 ps, on more than 24 stages and
+       on a strip left over 20 ps off its tile (FLW-0944 to FLW-0946).
+     - r25, the top's tree
+   * - DR-25
+     - The name checks of the strip regions passed as long as one kind of
+       member matched, so a reset stage could stay out of its strip.
+     - minor
+     - The sideband, the reset stage and the local retiming are each
+       counted and must each be found.
+     - r25, the top's floorplan and tree
+   * - DR-26
+     - The strip regions used the horizontal halo for vertical gaps, and
+       assume that row 0 is the south row.
+     - minor
+     - The vertical halo is used. The floorplan itself sets each row's
+       orientation from its row number, so the assumption is its own.
+     - r25, the top's floorplan
+   * - DR-27
+     - Up to 25 delay buffers of a strip are inserted at one spot and
+       spread by legalization, with wire that the measurement did not see.
+     - minor
+     - Open. The probe at global routing measures the result.
+     - r25, the top's probe at global routing
+   * - DR-28
+     - Moving the sideband and reset stages could leave the scan chains
+       zigzagging across the die, with shift hold paths between branches.
+     - minor
+     - Chains are stitched by location after global placement, so they
+       follow the new placement.
+     - scan shift simulation on the final top, not yet run

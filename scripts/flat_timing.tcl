@@ -44,7 +44,13 @@ set tile_netlist [require_file [setting FLAT_TILE_NETLIST $tile_dir/layout/final
 set spef_name    [dict get {slow SS fast FF} $corner]
 set top_spef     [require_file [setting FLAT_TOP_SPEF $top_dir/parasitics/$spef_name.spef]]
 set tile_spef    [require_file [setting FLAT_TILE_SPEF $tile_dir/parasitics/$spef_name.spef]]
-set sdc_file     [require_file [setting FLAT_SDC constraints/$top_design.func.sdc]]
+# Each sign-off mode is timed with its own constraints: func holds scan_en
+# low, shift holds it high at the scan clock
+set mode         [setting FLAT_MODE func]
+if {$mode ni {func shift}} {
+    cannot_run "FLAT_MODE must be func or shift, not '$mode'"
+}
+set sdc_file     [require_file [setting FLAT_SDC constraints/$top_design.$mode.sdc]]
 set out_dir      [file normalize [setting FLAT_OUT_DIR build/flat_timing]]
 
 # Standard cells of the corner only. The tile's own Liberty stays out, so
@@ -139,7 +145,7 @@ proc has_load {name} {
 }
 
 file mkdir $out_dir
-set annotation_file $out_dir/$corner.annotation
+set annotation_file $out_dir/${mode}_$corner.annotation
 report_parasitic_annotation -report_unannotated > $annotation_file
 set stream [open $annotation_file]
 set annotation [read $stream]
@@ -190,8 +196,9 @@ proc path_kind {start end} {
     return "tile to tile"
 }
 
-set report_file $out_dir/$corner.rpt
+set report_file $out_dir/${mode}_$corner.rpt
 set report [open $report_file w]
+puts $report "mode           $mode"
 puts $report "corner         $corner"
 puts $report "top netlist    $top_netlist"
 puts $report "tile netlist   $tile_netlist"
@@ -265,7 +272,7 @@ if {[catch {
 set setup [dict get $worst setup]
 set hold  [dict get $worst hold]
 set passed [expr {$setup >= 0 && $hold >= 0 && $unannotated + $partial == 0}]
-set summary [format "FLAT_TIMING %s %.1f %.1f %s" $corner $setup $hold [expr {$passed ? "PASS" : "FAIL"}]]
+set summary [format "FLAT_TIMING %s %s %.1f %.1f %s" $mode $corner $setup $hold [expr {$passed ? "PASS" : "FAIL"}]]
 if {$unannotated + $partial} {
     append summary " ($unannotated unannotated, $partial partially annotated drivers)"
 }

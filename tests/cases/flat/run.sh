@@ -40,6 +40,7 @@ check() {
 
 check good         0 'PASS$'
 check unannotated  1 'FAIL \(2 unannotated' FLAT_TILE_SPEF=$cases/case_tile_unannotated.spef
-check tight_clock  1 'slow -[0-9.]+ [0-9.]+ FAIL$' FLAT_SDC=$cases/case_tight.sdc
+check tight_clock  1 'func slow -[0-9.]+ [0-9.]+ FAIL$' FLAT_SDC=$cases/case_tight.sdc
+check bad_mode     2 'cannot run: FLAT_MODE must be func or shift' FLAT_MODE=capture
 check missing_spef 2 'cannot run: .*absent.spef is missing' FLAT_TOP_SPEF=$cases/absent.spef
 exit $failed
