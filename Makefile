@@ -152,8 +152,10 @@ $(addprefix hold-classes-,$(BLOCKS)): hold-classes-%:
 # loaded, since it has no generated clock: in r22, the slew repair alone
 # took hold from +6.80 to -7.26 ps. The top repairs hold with
 # the fast corner alone (a divided clock mixes the latencies of several
-# corners) and keeps the new guides; its second session repairs slew with
-# the slow corner and routes.
+# corners) and keeps the new guides; its second session repairs slew and
+# setup with the slow corner and routes. Setup joined it in r26, where the
+# registered events crossing from the strips to the counters read -288 ps
+# at global routing.
 ECO_DIR = build/eco
 eco_settings = ECO_PARASITICS_DIR=$(CURDIR)/$(ECO_DIR)/$(1)/parasitics \
                ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
@@ -181,7 +183,7 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_hold.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design' ECO_ROUTE=1 ECO_REROUTE_ALL=1 \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup' ECO_ROUTE=1 ECO_REROUTE_ALL=1 \
 	    ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_hold.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb

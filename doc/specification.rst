@@ -65,7 +65,7 @@ Field                Width Dir    Description
 {dir}_in_flit        64    in     Flit data
 {dir}_in_wake        4     in     Wake request per VC from the upstream router
 {dir}_in_credit      4     out    Credit returned upstream, per VC
-{dir}_out_*          as above     Mirror image of the inbound channel
+{dir}_out_*          --    --     Mirror image of the inbound channel, same widths
 ==================== ===== ====== ==============================================
 
 The other tile ports are listed below.
@@ -489,6 +489,30 @@ bits, local-port retiming, display input stages, resets) counts about 15,500
 cells in the same Yosys count and 22,985 in the flow's synthesis, above the
 planned 11,800. The counters take about 11,300 of the 15,500. These
 measured figures replace the planned one.
+
+The routed sizes are larger again, for the reasons in the table below. The
+fabric of r24 held 268,059 placed cells against about 217,000 planned.
+
+=================== ============ ==================================================
+Level               Cells        Cause of the difference
+=================== ============ ==================================================
+Tile, routed (r22)  28,687       2,510 hold buffers, 1,844 of 2,429 at the tree
+                                 stage on scan shift paths (SI pins) and 585
+                                 behind the tile's inputs; the clock tree and
+                                 setup repair
+Top, own (r24)      about 36,000 14,900 in the activity counters (56 counters of
+                                 32 bits with their step and read registers), and
+                                 10,190 hold buffers
+Top, hold (r25)     4,605 hold   With the matched clock trunk, no hold buffer
+                    buffers      lies between the top and a tile; 3,774 sit behind
+                                 input ports, whose minimum input delay is 0, and
+                                 571 on scan shift paths (trial c, tree stage)
+=================== ============ ==================================================
+
+No cell was added to reach a size, and no function was cut to shrink one.
+Hold buffers are reduced only at their cause: the clock structure (r25)
+and, still open, the scan shift paths of the tile, where a chain's
+neighbouring flops stand behind different clock gates.
 
 4.2 Clock budget
 ----------------

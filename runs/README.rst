@@ -261,3 +261,13 @@ marks a figure the run did not reach.
      - 0
      - 10,234 after iteration 0
      - 83,401 um2 with tiles, 81%; 10,190 hold buffers; static drop 1.19% of VDD (passes)
+   * - r25
+     - 2f18eb7 to 9c2927f
+     - noc_fabric
+     - strip regions and three clock trials (stock tree, trunk at 60 and 125 um) to the hold stage and global routing, against the tile's tree-stage views
+     - -36.9 (trial c, placement estimates)
+     - --
+     - +5.2 fast, +1.3 slow (trial c)
+     - 262 (c), 297 (a), incremental route stopped
+     - --
+     - 4,605 hold buffers with the trunk (c) against 7,004 (a)

@@ -15,22 +15,19 @@ their flits.
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43; one
 change since, which arms the protocol checks only once the reset has acted
-(specification 4.4), made the gate-level runs pass at both levels. Both
-levels went through placement, scan, clock tree, routing, GDS and whole
-`signoff run`s in the outline of the freeze, and then through an ECO on
-their routed databases (`make eco-router_tile`, `make eco-noc_fabric`):
-the tile (r20) passed sign-off, and so does the tile rebuilt from the
-committed flow on a clean build folder (r22: the netlist of specification
-4.4, ECO included, setup +10.32 ps). The top (r21) routes with no short and meets hold everywhere;
-it misses setup by 70.2 ps on 22 local-input endpoints, its port skew
-(61.7 ps against 45.5), slew on 5 pins and its static drop (7.97% against
-1.9%, in the strips along the die edges), and it still merges the r17 tile.
-Since r21 the top's grid, clock balance and hold stage have changed
-(r23), and the top was built again on them against the r22 tile and routed
-once, without its ECO (r24): its static drop now passes, 1.19% of VDD at
-full load against 1.9% and 1.88% at 1.25 times against 3% (r21: 7.97%
-and 9.97%). Its setup (-109.1 ps at the sideband event gates), hold, port
-skew (60.8 ps) and slew wait for its ECO and a whole run.
+(specification 4.4), made the gate-level runs pass at both levels. The
+tile passes its whole `signoff run` (r22, rebuilt from the committed flow
+on a clean build folder, ECO included, setup +10.32 ps). The top's last
+whole run (r21) routes with no short and meets hold everywhere, but misses
+setup by 70.2 ps, its port skew (61.7 ps against 45.5) and slew on 5 pins,
+and merges the r17 tile. The top was since rebuilt on a new grid (r24:
+static drop 1.19% of VDD against 1.9%), with each router's sideband and
+reset stage in the strip beside its tile and a matched clock trunk to the
+tile pins and strips (r25), which removed every hold buffer between the
+top and the tiles and the sideband gates' setup misses at the tree stage.
+At global routing the strips' clock feeds, which cross the tiles, came out
+about 65 ps later than their tiles at the slow corner, so the top's port
+skew and the events' paths to the counters stay open (r26, in progress).
 
 ## Targets and results
 
