@@ -68,3 +68,20 @@ The ECO's hold session (fast corner) inserted 361 buffers and left hold at
 -242.8 ps (-198.5 after slew repair) to -59.0 ps on 6 endpoints, the worst
 the step gate's enable of router 2's counters, by resizing 610 cells and
 cloning 18; it then took every signal wire off for routing again.
+
+The picture (``pictures/noc_fabric_r26.png``, from the first detailed
+routing) shows the sideband registers in the middle of each strip, the
+local retiming along the tiles' local edges and the trunk's buffers in
+the central channel.
+
+Not finished
+------------
+
+Both ECO routings were still running when this was written, side by side
+on 8 threads each: the top's fresh routing stood at 10,629, 1,333 and 700
+violations after its first three iterations (about 37, 20 and 17
+minutes), and the tile's at 1,645 and 1,048 after two (70 and 35 minutes;
+r22 needed seven iterations, 67 minutes in all, on 10 threads alone).
+Neither level's sign-off run, flat timing or measurement scripts have
+run on r26, so r22 remains the tile's signed-off run and r21 the top's
+last whole run.

@@ -11,7 +11,7 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r24.png" width="480" alt="noc_fabric placed and routed once, r24">
+<img src="runs/pictures/noc_fabric_r26.png" width="480" alt="noc_fabric with strip regions and clock trunk, first detailed routing, r26">
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43; one
 change since, which arms the protocol checks only once the reset has acted
