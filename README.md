@@ -60,7 +60,8 @@ recorded in [runs/](runs/README.rst).
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py on cc06bc1 |
 | Power, full load | recorded, no limit | tile 12.97 mW (r22), top with its tiles 118.80 mW (r21), over the bench's full-load window | signoff runs: r22 on 1954c2f, r21 on 81263f8 |
 | Idle power | at most 15% of full load | tile 12.6% (1.64 of 12.97 mW, r22); top 12.6% (15.06 of 119.77 mW, r24 with the r22 tile) | power_ratios.py: r22 on f2ed251, r24 on 249417a |
-| Two ports at half injection | at most 35% of full load | top 40.0% (47.96 of 119.77 mW) by an estimate that counts all eight tiles at the figure of a loaded tile (u_tile_r0_c2 in the tile's own bench, 5.39 mW, 41.6% of its full load); the top's own cells 30.0% | power_ratios.py: r24 with the r22 tile on 249417a |
+| Two ports at half injection | at most 35% of full load | top 40.0% (47.96 of 119.77 mW) by an estimate that counts all eight tiles at the figure of a loaded tile (u_tile_r0_c2 in the tile's own bench, 5.39 mW, 41.6% of its full load); the top's own cells 30.0%. Each tile instance measured from its own pins in the fabric bench: the eight tiles 41.2% (31.58 of 76.59 mW; idle 14.9%), on the r26 tile's tree-stage netlist without parasitics | power_ratios.py: r24 with the r22 tile on 249417a; instance_power.py on c8f5b37 |
+| Hold buffers by path | caused, not padded | tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs; top (r26 hold stage): 6,417, of which 5,506 behind input ports, 819 on scan shift paths, none between the top and a tile (r25 stock tree: 684) | hold_classes.tcl on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88%, VSS 1.72%, worst in the east column's tiles (r21: 9.97%, 5.33%); at full load tile 0.31% (VDD) and 0.33% (VSS), top 1.19% (VDD) and 1.04% (VSS) | ir_map.py on r24 with r22; signoff ir of r22 and of r24 (--only power,ir), both on 1954c2f |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
 | Tile cells | 25,600 planned | 28,687 placed (taps and fill aside), 2,510 of them hold buffers | r22, 6_final.odb of e75a084 |
@@ -126,6 +127,9 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
 | `make grid-whatif` | Static drop of the top's grid on its floorplan, an estimate for choosing the grid (fails over 2.5%) |
 | `make probe-noc_fabric` | Clock arrivals at the tile pins and the top's registers, and slack, with placement and global-routing parasitics |
+| `make hold-classes-router_tile`, `make hold-classes-noc_fabric` | Hold buffers counted by the path they delay (HOLD_DB names the database) |
+| `make power-instances` | Power of the three workloads with each tile instance replayed from its own pins in the fabric bench |
+| `make flat-timing` | Flat timing of the top through its tiles, func and shift, slow and fast |
 | `make model` | Run the Murphi models of the wake, bypass and credit protocol |
 
 `.ci/run` installs what CI needs and calls `make ci`.
