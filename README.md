@@ -81,34 +81,30 @@ gate-level runs 22 of 22, drop 0.33%), as after the ECO of r20 (setup +1.69 ps,
 hold +6.47 ps, no routing, DRC or LVS fault, gate-level runs 22 of 22,
 drop 0.32%). At the top: routing without a short, hold in both modes at
 every corner, the gate-level runs, coverage and mutants (r21's whole run),
-and the idle power ratio (12.6% against 15%) and the static drop (1.19%
-against 1.9%) on r24.
+the idle power ratio (12.6% against 15%) and the static drop (1.19%
+against 1.9%) on r24, and the flow's own merged-mode constraints
+(`constraints/*.flow.sdc`), which give the same constraints as before.
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- setup: -70.2 ps on 22 endpoints from the local inputs into the route
-  registers of u_local_r1_c0, left by the ECO's hold buffers, which the
-  fast corner alone placed (still -128.8 ps at global routing in r23;
-  the hold stage now repairs with both corners, which met hold at both
-  corners on r23's tree at a slightly better setup);
-  -16.7 ps from the display link status register that went into the west
-  column with its module (out of the column since e3b8690); at global
-  routing in r23 also the gating checks of the sideband event gates
-  (-141.8 ps);
-- port skew (61.7 ps against 45.5 at the slow corner: the local retiming
-  late against the tiles) and clock slew at the reset-stage registers;
-  the balance now measures the tile pins behind the port's first buffer,
-  allows for routing and can delay the tiles (r23);
-- slew on 5 pins at the slow corner;
-- the static drop of r21 (7.97% of VDD at full load) came from the rows
-  beside the tiles, whose rails were fed only from the channels, and from
-  a thin M8 and M9 mesh; the grid of ff1bc45 mends both, and r24 passes
-  (1.19%, 1.88% at 1.25 times), though not yet in a whole run;
-- the half-injection power ratio, 40.0% against 35% (r24) by an estimate that
-  counts every tile at the power of a loaded one;
-- levels: the top's whole run (r21) merged the GDS of the r17 tile, whose
-  run ended in FAIL and predates the change of specification 4.4; the
-  top's next build merges the tile of r22.
+- a whole sign-off run of the rebuilt top (r26), whose ECO routing and
+  the tile's were still running when this was written;
+- setup: r21's whole run missed by 70.2 ps on local inputs and 16.7 ps at
+  the display status; in r26 the sideband gates are met (strip regions),
+  but the events registered in the strips reach the counters' step gates
+  late, -59.0 ps on 6 endpoints after the ECO's setup repair;
+- port skew (61.7 ps against 45.5 in r21): the matched trunk of r25 holds
+  the strips within 30 ps of each other, but at global routing their
+  feeds across the tiles detour and leave them about 65 ps behind their
+  tiles (slow); the strips must be balanced on routed parasitics;
+- slew on 5 pins at the slow corner (r21);
+- the half-injection power ratio, 41.2% against 35% for the eight tiles
+  measured instance by instance from the fabric bench (r26 tile, tree
+  stage), 40.0% by the all-tiles-loaded estimate (r24);
+- flat timing on the rebuilt layouts, now in both modes; `make signoff`
+  end to end in one invocation;
+- levels: r21 merged the r17 tile; r26 merges the tile rebuilt with its
+  output budget.
 
 ## Using the repository
 
