@@ -74,14 +74,58 @@ routing) shows the sideband registers in the middle of each strip, the
 local retiming along the tiles' local edges and the trunk's buffers in
 the central channel.
 
+Top after its ECO
+-----------------
+
+The top's ECO routing ended after its fifth iteration with 9 violations
+(10,629, 1,333, 700, 37 and 9; 1 hour 48 minutes on 8 threads). Its final
+report and ``signoff run signoff/noc_fabric.toml --only
+slack,clocks,electrical,routing`` followed, with the tile still at the
+views of its tree stage (the tile's ECO was unfinished):
+
+::
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.14443 ns, gen_sideband[7].u_sideband.event_bypass[4]$_SDFF_PN0_/QN to
+              u_counters/gen_router[7].u_counters/u_step_gate.u_icg/ENA; 76 of 13343 endpoints miss
+   FAIL  routing      4 of 9 items passed   (9 markers; 3 shorts on M2 near 60.8, 225.5 um at the north edge)
+   OPEN  clocks       14 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.055056 ns, u_local_r0_c0.out_flit[32]$_DFF_P_/CLK at 0.668, mean 0.613;
+              134 of 1484 port registers over
+         fail port_skew/func/TT/core_clk: 0.047935 ns; 18 of 1484
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 74 pins over; worst place6887/A 0.843 ns
+
+================================= ============== ==============
+Figure (sign-off, --only)         r24, no ECO    r26, ECO
+================================= ============== ==============
+Setup, func slow                  -109.1 ps      -144.4 ps
+Hold                              -46.5 ps       +2.97 ps
+Removal at core_rst_root_n        -23.2 ps       met
+Port skew, slow                   60.8 ps        55.1 ps
+Port skew, fast                   48.4 ps        met
+Clock slew                        209.8 ps       met
+Slew, pins over (slow)            501            74
+Routing markers                   10,234         9
+================================= ============== ==============
+
+Hold, removal, clock slew and the fast corner's port skew are now met.
+The sideband gates are met too. The setup misses moved to the step gates
+of the counters, whose enables come from the event registers in the far
+strips: the strips stand late, as their clock feeds detour across the
+tiles, and the events cross the die in one cycle into a gate that is
+clocked early. The port skew's worst registers are the local retiming of
+u_local_r0_c0, 55 ps after the mean. Both point at one cause, the strips'
+late clock, whose fix is to balance the strips on routed parasitics or
+to feed them by a path that routes as estimated.
+
 Not finished
 ------------
 
-Both ECO routings were still running when this was written, side by side
-on 8 threads each: the top's fresh routing stood at 10,629, 1,333 and 700
-violations after its first three iterations (about 37, 20 and 17
-minutes), and the tile's at 1,645 and 1,048 after two (70 and 35 minutes;
-r22 needed seven iterations, 67 minutes in all, on 10 threads alone).
-Neither level's sign-off run, flat timing or measurement scripts have
-run on r26, so r22 remains the tile's signed-off run and r21 the top's
-last whole run.
+The tile's ECO routing was still running when this was written, at 1,645,
+1,048 and 1,027 violations after three iterations (70, 35 and 35 minutes
+on 8 threads beside the top's; r22 needed seven, 67 minutes in all, on 10
+threads alone). So the tile has no sign-off run on r26, r22 remains its
+signed-off run, and the top was judged against the tile's tree-stage
+views. No whole sign-off run of the top, no DRC, LVS, power or drop, no
+flat timing and no measurement script have run on r26.

@@ -42,6 +42,7 @@ recorded in [runs/](runs/README.rst).
 | Flat timing through the tiles | 909 ps | slow: setup -360.7 ps (top to tile), inside a tile +0.3 ps; hold -86.9 ps (tile to top). Fast: hold -83.6 ps (top), tile to tile -9.3 ps on 54 endpoints, inside a tile +3.2 ps. Not yet run on the rebuilt layouts (r22, r24) | r17 and r19, flat_timing.tcl, recorded in 4c56746 |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
+| Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r22, e75a084; signoff run on 1954c2f |
 | Top routing | no overflow, no DRC | ECO routing afresh to 2 violations (two rechecks on one net) after five iterations; sign-off: no short, LVS trace clean, DRC markers only inside the copies of the r17 tile | r21, 81263f8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
@@ -87,17 +88,18 @@ against 1.9%) on r24, and the flow's own merged-mode constraints
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- a whole sign-off run of the rebuilt top (r26), whose ECO routing and
-  the tile's were still running when this was written;
-- setup: r21's whole run missed by 70.2 ps on local inputs and 16.7 ps at
-  the display status; in r26 the sideband gates are met (strip regions),
-  but the events registered in the strips reach the counters' step gates
-  late, -59.0 ps on 6 endpoints after the ECO's setup repair;
-- port skew (61.7 ps against 45.5 in r21): the matched trunk of r25 holds
-  the strips within 30 ps of each other, but at global routing their
-  feeds across the tiles detour and leave them about 65 ps behind their
-  tiles (slow); the strips must be balanced on routed parasitics;
-- slew on 5 pins at the slow corner (r21);
+- a whole sign-off run of the rebuilt top (r26), judged so far by an
+  --only run after its ECO, against the tile's tree-stage views, since the
+  tile's ECO routing was still running;
+- setup: in r26 the sideband gates are met (strip regions), but the
+  events registered in the strips reach the counters' step gates late,
+  -144.4 ps on 76 endpoints (r21: -70.2 ps on local inputs);
+- port skew, 55.1 ps against 45.5 at the slow corner (r26; r21 61.7 ps):
+  the matched trunk of r25 holds the strips within 30 ps of each other,
+  but their feeds across the tiles detour in routing and leave them
+  about 65 ps behind their tiles; the strips must be balanced on routed
+  parasitics;
+- slew on 74 pins and 9 routing markers, 3 of them shorts (r26);
 - the half-injection power ratio, 41.2% against 35% for the eight tiles
   measured instance by instance from the fabric bench (r26 tile, tree
   stage), 40.0% by the all-tiles-loaded estimate (r24);
