@@ -271,3 +271,13 @@ marks a figure the run did not reach.
      - 262 (c), 297 (a), incremental route stopped
      - --
      - 4,605 hold buffers with the trunk (c) against 7,004 (a)
+   * - r26
+     - 3419d2c to d6670a4
+     - both
+     - tile rebuilt with its output budget (ECO routing unfinished); top with strip regions and clock trunk to its ECO, against the tile's tree-stage views; --only slack, clocks, electrical and routing
+     - -144.4 (sign-off, func, top)
+     - --
+     - +2.97 (sign-off, top)
+     - 0
+     - 9 (top after its ECO); tile 1,027 in its ECO
+     - 6,417 hold buffers at the top's hold stage, 361 more in its ECO
