@@ -10,6 +10,9 @@ export TMPDIR    ?= /tmp
 NUM_CORES        ?= 4
 # The top's ECO routing stops after its fifth iteration (r21: 2 violations)
 ECO_DRT_END_ITERATION ?= 4
+# The top's ECO routes only the nets that it changed (r27); r26 took every
+# wire off (ECO_REROUTE_ALL = 1)
+ECO_REROUTE_ALL       ?= 0
 PYTHON           ?= python3
 BLOCKS            = router_tile noc_fabric
 STAGES            = synth floorplan place cts route finish
@@ -152,10 +155,14 @@ $(addprefix hold-classes-,$(BLOCKS)): hold-classes-%:
 # loaded, since it has no generated clock: in r22, the slew repair alone
 # took hold from +6.80 to -7.26 ps. The top repairs hold with
 # the fast corner alone (a divided clock mixes the latencies of several
-# corners) and keeps the new guides; its second session repairs slew and
+# corners) and keeps the new guides; its last session repairs slew and
 # setup with the slow corner and routes. Setup joined it in r26, where the
 # registered events crossing from the strips to the counters read -288 ps
-# at global routing.
+# at global routing. In r27 a first session, at the slow corner, shortens
+# the clock delay chains whose registers came out late once routed
+# (flow/common/clock_trim.tcl) and lists the hold buffers on paths with
+# under 50 ps of setup slack; the hold session removes those of them that
+# the fast corner no longer needs before it repairs hold.
 ECO_DIR = build/eco
 eco_settings = ECO_PARASITICS_DIR=$(CURDIR)/$(ECO_DIR)/$(1)/parasitics \
                ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
@@ -177,14 +184,20 @@ eco-router_tile: eco-parasitics-router_tile
 
 eco-noc_fabric: eco-parasitics-noc_fabric
 	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
-	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_hold \
-	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='hold port_buffers' \
-	    ECO_PORT_BUFFERS='scan_out*' ECO_ROUTE=0 \
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_trim \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='clock_trim hold_list' ECO_ROUTE=0 \
+	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/noc_fabric/hold_list.txt ECO_HOLD_LIST_SLACK=50 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
+	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_trim.odb
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='unhold hold port_buffers' \
+	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/noc_fabric/hold_list.txt ECO_UNHOLD_MARGIN=8 \
+	    ECO_PORT_BUFFERS='scan_out*' ECO_ROUTE=0 \
+	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_trim.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_hold.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup' ECO_ROUTE=1 ECO_REROUTE_ALL=1 \
-	    ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup hold' ECO_ROUTE=1 \
+	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_hold.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds

@@ -248,3 +248,59 @@ marked so.
      - Chains are stitched by location after global placement, so they
        follow the new placement.
      - scan shift simulation on the final top, not yet run
+   * - DR-29
+     - Buffers taken out by the ECO leave nets whose extraction no longer
+       matches their pins, so the later repairs of the round time the
+       trimmed registers' clock slightly early.
+     - serious
+     - Accepted for one round. A removed stage's loads move to its input
+       net, whose wire comes off, and the sign-off run extracts the routed
+       result afresh. A second extraction between the sessions would cost
+       another detailed routing.
+     - r27, sign-off run of the top after the round
+   * - DR-30
+     - Nets whose pins change without a cell moving or resizing (pin
+       swaps, removed buffers, input-port nets behind a removed hold
+       buffer) kept their old wires in incremental ECO routing.
+     - serious
+     - Each routed net's pins are recorded before the steps, and every
+       net whose pins changed loses its wire (70 nets in the top's last
+       session of r27). A removed buffer's input net loses its wire at
+       once.
+     - r27, the top's ECO round
+   * - DR-31
+     - Routing only the changed nets was made the top's default, although
+       r21 stopped on DRT-1231 in that mode.
+     - moderate
+     - Kept, with the retry that takes the named pin's net off and routes
+       again. r27 needed one retry, after 80 minutes.
+     - r27, the top's ECO routing
+   * - DR-32
+     - Hold was repaired at the fast corner only, while trimming moves
+       launch clocks earlier at every corner.
+     - moderate
+     - The round's last session also repairs hold at the slow corner. A
+       hold session runs with one corner, whichever it is, where a clock
+       is generated.
+     - r27, the top's ECO round
+   * - DR-33
+     - Trimming aims at the tiles' registers, not at the port registers'
+       mean, and its early allowance of 40 ps nearly fills the 45.5 ps
+       port-skew limit.
+     - moderate
+     - The allowance is 25 ps. Port skew at every corner is judged by the
+       sign-off run.
+     - r27, sign-off run of the top
+   * - DR-34
+     - Leaf chains were trimmed first, so a delay shared by a whole strip
+       stayed and the spread inside the strip grew.
+     - moderate
+     - Outer chains go first (the strips' delay stages of routers 0 and 4
+       in r27), and leaves trim what remains.
+     - r27, the top's ECO round
+   * - DR-35
+     - Stage delays were read after earlier removals had changed the
+       timing.
+     - minor
+     - Every stage's delay is read once before any stage goes.
+     - r27, the top's ECO round

@@ -12,6 +12,14 @@
 #   hold          repair_timing -hold (where the constraints generate a clock,
 #                 run it with CORNERS = fast alone: with several corners, a
 #                 divided clock mixes their latencies)
+#   clock_trim    take stages out of the clock delay chains whose registers
+#                 are late against the tiles' registers (flow/common/
+#                 clock_trim.tcl; the top, one corner, the slow one)
+#   hold_list     write ECO_HOLD_LIST: the hold buffers on paths whose setup
+#                 slack is under ECO_HOLD_LIST_SLACK (ps)
+#   unhold        remove each hold buffer of ECO_HOLD_LIST whose paths keep
+#                 ECO_UNHOLD_MARGIN (ps) of hold slack without it (CORNERS =
+#                 fast alone); the hold step then adds back what is needed
 #
 # Only the nets of new, moved or resized cells lose their wires. Global
 # routing then routes them again incrementally, and with ECO_ROUTE = 1
@@ -28,7 +36,7 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -45,10 +53,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-if {"hold" in $::env(ECO_STEPS) && $::env(CORNERS) ne "fast"} {
+if {"hold" in $::env(ECO_STEPS) && [llength $::env(CORNERS)] > 1} {
     foreach clock [all_clocks] {
         if {[$clock is_generated]} {
-            utl::error FLW 972 "The hold step runs with CORNERS = fast alone where a clock is generated ([get_name $clock]), not '$::env(CORNERS)'."
+            utl::error FLW 972 "The hold step runs with one corner where a clock is generated ([get_name $clock]), not '$::env(CORNERS)'."
         }
     }
 }
@@ -70,6 +78,19 @@ foreach corner $::env(CORNERS) {
         utl::error FLW 973 "No extraction $spef for corner $corner."
     }
     read_spef -corner $corner $spef
+}
+
+source $::env(FLOW_COMMON_DIR)/clock_trim.tcl
+
+# The hold buffers that repair_timing named (hold123, u_x/hold456)
+proc hold_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
 }
 
 proc eco_slacks {label} {
@@ -105,6 +126,19 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach instance [$block getInsts] {
     dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
+}
+
+# Each routed net's pins, so that a net whose pins change keeps no wire
+# (pin swaps and buffer removals move no cell)
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { $iterm getName }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 eco_slacks before
 
@@ -144,6 +178,53 @@ foreach step $::env(ECO_STEPS) {
             repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
                 -max_buffer_percent $::env(ECO_HOLD_MAX_BUFFER_PERCENT) -verbose
         }
+        clock_trim {
+            clock_trim::run
+        }
+        hold_list {
+            sta::worst_slack_cmd max
+            set channel [open $::env(ECO_HOLD_LIST) w]
+            set listed 0
+            set all 0
+            foreach inst [hold_buffers] {
+                incr all
+                set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+                if {$slack eq "INF" || $slack >= $::env(ECO_HOLD_LIST_SLACK)} continue
+                puts $channel [list [$inst getName] $slack]
+                incr listed
+            }
+            close $channel
+            utl::info FLW 979 "ECO lists $listed of $all hold buffers, on paths with setup slack under $::env(ECO_HOLD_LIST_SLACK) ps."
+        }
+        unhold {
+            if {$::env(CORNERS) ne "fast"} {
+                utl::error FLW 983 "The unhold step runs with CORNERS = fast alone, not '$::env(CORNERS)'."
+            }
+            set channel [open $::env(ECO_HOLD_LIST)]
+            set names [lmap line [split [read $channel] \n] { if {$line eq ""} continue; lindex $line 0 }]
+            close $channel
+            sta::worst_slack_cmd min
+            set removed 0
+            foreach name $names {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 981 "Hold buffer $name of $::env(ECO_HOLD_LIST) is not in the design."
+                }
+                set output [get_pins $name/Y]
+                set slack [get_property $output slack_min]
+                if {$slack eq "INF"} continue
+                set delay 0.0
+                foreach edge [get_timing_edges -from [get_pins $name/A] -to $output] {
+                    foreach property {delay_min_rise delay_min_fall} {
+                        set delay [expr {max($delay, [get_property $edge $property])}]
+                    }
+                }
+                if {$slack - $delay <= $::env(ECO_UNHOLD_MARGIN)} continue
+                clock_trim::remove_buffer $inst
+                incr removed
+            }
+            utl::info FLW 982 "ECO removes $removed of [llength $names] listed hold buffers."
+        }
     }
     eco_slacks $step
 }
@@ -178,7 +259,16 @@ foreach instance $changed {
         incr rerouted
     }
 }
-utl::info FLW 975 "ECO changed [llength $changed] cells and routes $rerouted nets again."
+set rewired 0
+dict for {name pins} $pins_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[net_pins $net] ne $pins} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+utl::info FLW 975 "ECO changed [llength $changed] cells and routes $rerouted nets again, and $rewired whose pins changed."
 
 # ECO_REROUTE_ALL = 1 takes every signal wire off and keeps the guides. On
 # the top, detailed routing around the new cells stopped 30 minutes in with
