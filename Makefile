@@ -13,6 +13,9 @@ ECO_DRT_END_ITERATION ?= 4
 # The top's ECO routes only the nets that it changed (r27); r26 took every
 # wire off (ECO_REROUTE_ALL = 1)
 ECO_REROUTE_ALL       ?= 0
+# Nets whose wires come off before the top's ECO routing, named by a
+# DRT-1231 of an earlier attempt on the same database (r27)
+ECO_UNROUTE_NETS      ?=
 PYTHON           ?= python3
 BLOCKS            = router_tile noc_fabric
 STAGES            = synth floorplan place cts route finish
@@ -198,6 +201,7 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup hold' ECO_ROUTE=1 \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_hold.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds

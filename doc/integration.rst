@@ -166,14 +166,23 @@ hold, and with 5% on-chip variation.
 3.1 Core clock
 --------------
 
-In the layout of r24 the clock pin feeds two trees. A buffer beside the pin
-drives the eight tile clock pins on a net of their own, and the top's
-registers hang on a separate tree. Where the top's tree is slower than the
-tiles' trunk and insertion delay together, delay stages are placed ahead of
-the tile root (two stages in r24). A chain at the pin then delays the top's
-tree so that the top's registers are balanced to the tiles' registers, less
-an allowance of 28 ps for what routing adds to the top's tree. The balance
-target was 586.3 ps at the slow corner.
+The clock pin drives a matched trunk of BUFx12 repeaters, about 125 um
+apart, along the central channel. The trunk splits at the middle of the
+array and again between each pair of columns, so that every tile clock pin
+lies behind the same wire and the same number of buffers. The last buffer
+of each column drives the two tile pins of that column and, for each
+router, a feed to the cluster of its strip (local retiming, sideband and
+reset stage). The top's other registers hang on a tree of their own behind
+a delay chain at the pin.
+
+The top's registers are delayed to the tiles' registers, that is to the
+tile pin's arrival plus the tile's own insertion delay from its timing
+view. A strip's registers are delayed to its own tile, and every other
+register to the tiles' mean. The chains are sized at the tree stage on
+placement estimates. After routing, the ECO takes stages out of the chains
+whose registers came out late on the extracted layout, until they are
+late by less than half a stage or one of them would come more than 25 ps
+early (r27).
 
 3.2 AXI clock and its phase
 ---------------------------

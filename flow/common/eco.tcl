@@ -270,6 +270,22 @@ dict for {name pins} $pins_before {
 }
 utl::info FLW 975 "ECO changed [llength $changed] cells and routes $rerouted nets again, and $rewired whose pins changed."
 
+# ECO_UNROUTE_NETS names nets whose wires come off before routing, where an
+# earlier attempt of the same round stopped on DRT-1231 at one of their pins
+if {[info exists ::env(ECO_UNROUTE_NETS)]} {
+    foreach name [regexp -all -inline {\S+} $::env(ECO_UNROUTE_NETS)] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::warn FLW 985 "ECO_UNROUTE_NETS names $name, which is not in the design."
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+
 # ECO_REROUTE_ALL = 1 takes every signal wire off and keeps the guides. On
 # the top, detailed routing around the new cells stopped 30 minutes in with
 # DRT-1231 (a scan pin of an untouched register without an access point),
