@@ -147,6 +147,44 @@ $(addprefix hold-classes-,$(BLOCKS)): hold-classes-%:
 	    RUN_LOG_NAME_STEM=hold_classes
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# What integration takes of each level, in build/handoff/BLOCK/: GDS,
+# abstract LEF, Liberty at the slow, typical and fast corners (each written
+# in a session of its own), the final netlist with and without
+# physical-only cells, sign-off's SPEF at each corner and the constraints
+# of each mode as timed on the final layout (flow/common/write_netlists.tcl).
+# The tile's LEF and Liberty are the ones that the top reads.
+# The SPEF comes from the level's last sign-off run (build/signoff/BLOCK).
+HANDOFF_DIR     = $(CURDIR)/build/handoff
+HANDOFF_CORNERS = slow typical fast
+
+.PHONY: views $(addprefix handoff-,$(BLOCKS)) handoff-views-noc_fabric
+views: $(addprefix handoff-,$(BLOCKS))
+
+handoff-router_tile: views-router_tile
+handoff-noc_fabric: handoff-views-noc_fabric
+handoff-views-noc_fabric:
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF_DIR)/noc_fabric ABSTRACT_SOURCE=6_final \
+	        RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+
+$(addprefix handoff-,$(BLOCKS)): handoff-%:
+	mkdir -p $(HANDOFF_DIR)/$*
+	$(if $(filter router_tile,$*),cp $(TILE_VIEWS_DIR)/router_tile.lef $(TILE_VIEWS_DIR)/router_tile_*.lib $(HANDOFF_DIR)/$*/)
+	cp $(call results,$*)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	for mode in func shift; do \
+	    $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlists.tcl HANDOFF_BLOCK_DIR=$(HANDOFF_DIR)/$* \
+	        HANDOFF_MODE=$$mode CORNERS=slow RUN_LOG_NAME_STEM=handoff_$$mode || exit 1; \
+	done
+	for corner in SS TT FF; do \
+	    cp $(SIGNOFF_OUT)/$*/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)/$*
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 # A round of repairs on the routed block (flow/common/eco.tcl), against
