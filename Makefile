@@ -244,6 +244,14 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 
+# Inner nets named after a port, renamed on a routed database that an ECO
+# round wrote before the rename joined eco.tcl (r27)
+.PHONY: $(addprefix port-net-names-,$(BLOCKS))
+$(addprefix port-net-names-,$(BLOCKS)): port-net-names-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/port_net_names.tcl \
+	    PORT_NET_NAMES_DB=$(CURDIR)/$(call results,$*)/6_1_fill.odb RUN_LOG_NAME_STEM=port_net_names
+	$(call orfs,$*) do-6_report do-gds
+
 # ----------------------------------------------------------------------------
 # Project measurements
 # ----------------------------------------------------------------------------

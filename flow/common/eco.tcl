@@ -344,5 +344,7 @@ if {$::env(ECO_ROUTE)} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
+source $::env(FLOW_COMMON_DIR)/port_net_names.tcl
+rename_port_named_nets
 write_db $::env(ECO_OUTPUT)
 utl::info FLW 976 "ECO wrote $::env(ECO_OUTPUT)."
