@@ -244,6 +244,20 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 
+# A functional repair on the routed top: the pins of ECO_RECONNECT move to
+# the nets named, and the changed nets are routed again (r27: a counter bit
+# that the scan restitch had handed the new end of chain 32)
+ECO_RECONNECT ?=
+.PHONY: eco-reconnect-noc_fabric
+eco-reconnect-noc_fabric:
+	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_reconnect \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS=reconnect ECO_RECONNECT='$(ECO_RECONNECT)' \
+	    ECO_ROUTE=1 ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
+	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
+	$(call orfs,noc_fabric) do-6_report do-gds
+
 # Inner nets named after a port, renamed on a routed database that an ECO
 # round wrote before the rename joined eco.tcl (r27)
 .PHONY: $(addprefix port-net-names-,$(BLOCKS))

@@ -17,6 +17,8 @@
 #                 clock_trim.tcl; the top, one corner, the slow one)
 #   hold_list     write ECO_HOLD_LIST: the hold buffers on paths whose setup
 #                 slack is under ECO_HOLD_LIST_SLACK (ps)
+#   reconnect     move the pins of ECO_RECONNECT (instance, pin, net, in
+#                 threes) to the nets named, a functional repair
 #   unhold        remove each hold buffer of ECO_HOLD_LIST whose paths keep
 #                 ECO_UNHOLD_MARGIN (ps) of hold slack without it (CORNERS =
 #                 fast alone); the hold step then adds back what is needed
@@ -36,7 +38,7 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold clock_trim hold_list unhold}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -180,6 +182,24 @@ foreach step $::env(ECO_STEPS) {
         }
         clock_trim {
             clock_trim::run
+        }
+        reconnect {
+            set words [regexp -all -inline {\S+} $::env(ECO_RECONNECT)]
+            if {[llength $words] == 0 || [llength $words] % 3} {
+                utl::error FLW 987 "ECO_RECONNECT takes instance, pin and net in threes."
+            }
+            foreach {inst_name pin_name net_name} $words {
+                set inst [$block findInst $inst_name]
+                set net [$block findNet $net_name]
+                if {$inst eq "NULL" || $net eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                    utl::error FLW 988 "ECO_RECONNECT: no $inst_name/$pin_name or no net $net_name."
+                }
+                set iterm [$inst findITerm $pin_name]
+                set old [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+                utl::info FLW 989 "ECO moves $inst_name/$pin_name from [$old getName] to $net_name."
+            }
         }
         hold_list {
             sta::worst_slack_cmd max

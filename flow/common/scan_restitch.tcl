@@ -152,8 +152,18 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
         [$flop findITerm SI] connect $source
         set source [[$flop findITerm QN] getNet]
     }
-    # The output port keeps its buffers
-    if {[llength $end_buffers] > 0} {
+    # The output port keeps its buffers, unless they also drive functional
+    # loads of the old last flop: moving them would hand those loads the new
+    # last flop's value (r27: a counter bit read chain 32's end)
+    set shared 0
+    foreach buffer $end_buffers {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm getInst] ne $buffer && [$iterm getInst] ni $end_buffers} {
+                set shared 1
+            }
+        }
+    }
+    if {[llength $end_buffers] > 0 && !$shared} {
         set port_input [[lindex $end_buffers 0] findITerm A]
         $port_input disconnect
         $port_input connect $source
