@@ -281,3 +281,13 @@ marks a figure the run did not reach.
      - 0
      - 9 (top after its ECO); tile 1,027 in its ECO
      - 6,417 hold buffers at the top's hold stage, 361 more in its ECO
+   * - r27
+     - 8d1ef2c to 38a7ae8
+     - both
+     - tile's ECO finished (whole run PASS, r22's figures); top's second ECO round (clock trim, hold buffers removed where the fast corner no longer needs them) and a whole run; functional fault from the scan restitch found and fixed in the flow
+     - -80.0 (sign-off, func, top); +10.32 tile
+     - --
+     - -57.5 (sign-off, top, fast); +6.36 tile
+     - 0
+     - 1 (top); 0 tile
+     - 2,059 hold buffers removed, 240 cells added by hold repair at the top

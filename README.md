@@ -11,23 +11,20 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r26.png" width="480" alt="noc_fabric with strip regions and clock trunk, first detailed routing, r26">
+<img src="runs/pictures/noc_fabric_r27.png" width="480" alt="noc_fabric after its second ECO round, r27">
 
 The design is **not signed off**. The RTL is frozen at commit 5a41a43; one
 change since, which arms the protocol checks only once the reset has acted
 (specification 4.4), made the gate-level runs pass at both levels. The
-tile passes its whole `signoff run` (r22, rebuilt from the committed flow
-on a clean build folder, ECO included, setup +10.32 ps). The top's last
-whole run (r21) routes with no short and meets hold everywhere, but misses
-setup by 70.2 ps, its port skew (61.7 ps against 45.5) and slew on 5 pins,
-and merges the r17 tile. The top was since rebuilt on a new grid (r24:
-static drop 1.19% of VDD against 1.9%), with each router's sideband and
-reset stage in the strip beside its tile and a matched clock trunk to the
-tile pins and strips (r25), which removed every hold buffer between the
-top and the tiles and the sideband gates' setup misses at the tree stage.
-At global routing the strips' clock feeds, which cross the tiles, came out
-about 65 ps later than their tiles at the slow corner, so the top's port
-skew and the events' paths to the counters stay open (r26, in progress).
+tile passes its whole `signoff run` (r27: r26's rebuild from the committed
+flow, finished with its ECO, with r22's figures to the last digit, setup +10.32 ps and
+hold +6.36 ps). The top (r27) has the strip regions and matched clock
+trunk of r25 and two ECO rounds on its routed layout, the second of which
+shortens late clock delay chains on the extracted layout and removes the
+hold buffers that the skew had called for. Its last whole run misses
+setup by 80.0 ps (15 endpoints, one router's events into its counters'
+step gate), hold by 57.5 ps at one strip's local inputs, port skew by 1.6
+ps, and slew on 39 pins, and leaves one routing marker.
 
 ## Targets and results
 
@@ -36,13 +33,14 @@ recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.32 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r22, signoff run on 1954c2f |
-| Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.8 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r22, signoff run on 1954c2f |
+| Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.32 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r27, signoff run on 8d1ef2c (r22 gave the same) |
+| Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.8 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r27, signoff run on 8d1ef2c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
 | Flat timing through the tiles | 909 ps | slow: setup -360.7 ps (top to tile), inside a tile +0.3 ps; hold -86.9 ps (tile to top). Fast: hold -83.6 ps (top), tile to tile -9.3 ps on 54 endpoints, inside a tile +3.2 ps. Not yet run on the rebuilt layouts (r22, r24) | r17 and r19, flat_timing.tcl, recorded in 4c56746 |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
+| Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check fail on a counter bit that the scan restitch wired to chain 32's end (repair routing) | r27, signoff run on 473a3f4 |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r22, e75a084; signoff run on 1954c2f |
 | Top routing | no overflow, no DRC | ECO routing afresh to 2 violations (two rechecks on one net) after five iterations; sign-off: no short, LVS trace clean, DRC markers only inside the copies of the r17 tile | r21, 81263f8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
@@ -55,13 +53,13 @@ recorded in [runs/](runs/README.rst).
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
 | Tile utilization | 54% | 53.0% routed (4,980.5 of 9,395 um2) in the 96.93 um core of the freeze | r22, signoff run on 1954c2f |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 11.4% (r22), top with its tiles 11.0% (r24 with r22: 29,606 of 268,059) | cell_shares.py on 1954c2f and c4d6ecb |
-| Flops behind clock gates | at least 85% | tile 97.4% (r22), top with its tiles 97.5% (r24 with r22: 63,806 of 65,450) | cell_shares.py on 1954c2f and c4d6ecb |
-| Scan shift through every chain | all chains | tile 4 of 4 (r22); top 36 of 36, tile chains inside the top (r24 with the r22 tile) | scan_shift_sim.py: r22 on 1954c2f, r24 on c4d6ecb |
+| SLVT share | at most 32% of cells | tile 11.4% (r27), top with its tiles 11.4% (r27: 30,336 of 266,287) | cell_shares.py on 8568e91 and 473a3f4 |
+| Flops behind clock gates | at least 85% | tile 97.4% (r27), top with its tiles 97.5% (r27: 63,806 of 65,450) | cell_shares.py on 8568e91 and 473a3f4 |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside (r27) | scan_shift_sim.py on 8568e91 and 473a3f4 |
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py on cc06bc1 |
 | Power, full load | recorded, no limit | tile 12.97 mW (r22), top with its tiles 118.80 mW (r21), over the bench's full-load window | signoff runs: r22 on 1954c2f, r21 on 81263f8 |
 | Idle power | at most 15% of full load | tile 12.6% (1.64 of 12.97 mW, r22); top 12.6% (15.06 of 119.77 mW, r24 with the r22 tile) | power_ratios.py: r22 on f2ed251, r24 on 249417a |
-| Two ports at half injection | at most 35% of full load | top 40.0% (47.96 of 119.77 mW) by an estimate that counts all eight tiles at the figure of a loaded tile (u_tile_r0_c2 in the tile's own bench, 5.39 mW, 41.6% of its full load); the top's own cells 30.0%. Each tile instance measured from its own pins in the fabric bench: the eight tiles 41.2% (31.58 of 76.59 mW; idle 14.9%), on the r26 tile's tree-stage netlist without parasitics | power_ratios.py: r24 with the r22 tile on 249417a; instance_power.py on c8f5b37 |
+| Two ports at half injection | at most 35% of full load | each tile instance replayed from its own pins in the fabric bench on the routed r27 tile with its extraction: the eight tiles 39.5% (36.42 of 92.14 mW; idle 14.2%); the top's own cells not yet measured this way; the older all-tiles-loaded estimate gave 40.0% (r24) | instance_power.py on 8568e91 |
 | Hold buffers by path | caused, not padded | tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs; top (r26 hold stage): 6,417, of which 5,506 behind input ports, 819 on scan shift paths, none between the top and a tile (r25 stock tree: 684) | hold_classes.tcl on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88%, VSS 1.72%, worst in the east column's tiles (r21: 9.97%, 5.33%); at full load tile 0.31% (VDD) and 0.33% (VSS), top 1.19% (VDD) and 1.04% (VSS) | ir_map.py on r24 with r22; signoff ir of r22 and of r24 (--only power,ir), both on 1954c2f |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
@@ -88,25 +86,25 @@ against 1.9%) on r24, and the flow's own merged-mode constraints
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- a whole sign-off run of the rebuilt top (r26), judged so far by an
-  --only run after its ECO, against the tile's tree-stage views, since the
-  tile's ECO routing was still running;
-- setup: in r26 the sideband gates are met (strip regions), but the
-  events registered in the strips reach the counters' step gates late,
-  -144.4 ps on 76 endpoints (r21: -70.2 ps on local inputs);
-- port skew, 55.1 ps against 45.5 at the slow corner (r26; r21 61.7 ps):
-  the matched trunk of r25 holds the strips within 30 ps of each other,
-  but their feeds across the tiles detour in routing and leave them
-  about 65 ps behind their tiles; the strips must be balanced on routed
-  parasitics;
-- slew on 74 pins and 9 routing markers, 3 of them shorts (r26);
-- the half-injection power ratio, 41.2% against 35% for the eight tiles
-  measured instance by instance from the fabric bench (r26 tile, tree
-  stage), 40.0% by the all-tiles-loaded estimate (r24);
-- flat timing on the rebuilt layouts, now in both modes; `make signoff`
-  end to end in one invocation;
-- levels: r21 merged the r17 tile; r26 merges the tile rebuilt with its
-  output budget.
+- function: the scan restitch of the tree stage (r17 on) handed a counter
+  bit (router 5, counter 3, bit 26) the value of chain 32's new last flop,
+  which equivalence, the gate-level runs and the rtl check show (r27).
+  The restitch is fixed, and the routed top's repair (one pin moved back,
+  `make eco-reconnect-noc_fabric`) had not finished routing when this was
+  written. The rtl check also lists 20 local-retiming route registers
+  that were not yet examined;
+- setup -80.0 ps at router 7's step gate, whose clock pin is about 170 ps
+  ahead of the registers it gates, so the events need a register near
+  the counters or the counters near their strips;
+- hold -57.5 ps at router 0's local inputs, new in r27, most likely from
+  the trim's merge of strip 0's clock feed net (DR-29);
+- port skew 47.1 ps against 45.5 (strips of routers 0 and 4, whose feeds
+  detour between the tile columns), slew on 39 pins, one routing marker;
+- the half-injection power ratio, 39.5% for the eight tiles measured
+  instance by instance on the routed tile (r27), the top's own cells not
+  yet measured the same way;
+- flat timing on the current layouts; `make signoff` end to end in one
+  invocation; release 1.0.
 
 ## Using the repository
 
@@ -119,7 +117,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the tile's flow to global placement with its checks, early sign-off, the floorplan check and the measurement scripts on their test cases |
 | `make finish-router_tile`, `make views-router_tile`, `make finish-noc_fabric` | Build the tile to GDS, its views for the top, and the top (with its hold stage, `make hold-noc_fabric`) |
-| `make eco-router_tile`, `make eco-noc_fabric` | A round of repairs on the routed block against sign-off's extraction, its routing, and the final report and GDS again |
+| `make eco-router_tile`, `make eco-noc_fabric` | A round of repairs on the routed block against sign-off's extraction, its routing, and the final report and GDS again; the top's round first trims late clock delay chains and removes hold buffers that the fast corner no longer needs |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then `make measure` (hours, outside CI) |
 | `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
 | `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
@@ -128,6 +126,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make hold-classes-router_tile`, `make hold-classes-noc_fabric` | Hold buffers counted by the path they delay (HOLD_DB names the database) |
 | `make power-instances` | Power of the three workloads with each tile instance replayed from its own pins in the fabric bench |
 | `make flat-timing` | Flat timing of the top through its tiles, func and shift, slow and fast |
+| `make views` | Hand-off views of both levels in `build/handoff/BLOCK/`: GDS (`BLOCK.gds`), abstract LEF (`router_tile.lef`), Liberty at slow, typical and fast (`router_tile_CORNER.lib`), netlists with and without physical-only cells (`BLOCK.v`, `BLOCK.logic.v`), sign-off's SPEF (`BLOCK_SS.spef`, `_TT`, `_FF`) and each mode's constraints (`BLOCK.func.sdc`, `BLOCK.shift.sdc`); the top's LEF and Liberty go to the same folder. Needs each level's sign-off run |
 | `make model` | Run the Murphi models of the wake, bypass and credit protocol |
 
 `.ci/run` installs what CI needs and calls `make ci`.
