@@ -215,9 +215,14 @@ gate-level tests count router 5's output 3 wrong by 2^26. The cause is
 in the scan restitch after the clock tree (r17 on): it moved a placement
 buffer that drove both scan_out[32] and that counter bit onto the new
 last flop of chain 32. The restitch now leaves such buffers in place
-(commit 38a7ae8), and the routed top is being repaired with one pin moved
-back (``make eco-reconnect-noc_fabric``), which was still routing when
-this record was written. The rtl check also lists 20 local-retiming route
+(commit 38a7ae8), and the routed top was repaired with one pin moved back
+(``make eco-reconnect-noc_fabric ECO_RECONNECT='u_counters/gen_router\[5\].u_counters/load_slew8156 A u_counters/gen_router\[5\].u_counters/_0232_'``,
+routing to 384, 1 and 1 violations). On the repaired top,
+``signoff run signoff/noc_fabric.toml --only equiv,structure,gatesim,slack,routing``
+(commit 38a7ae8) finds equivalence and all gate-level runs passing
+(their pending rows are removed), the same slack figures (setup -79.9 ps,
+hold -57.5 ps) and the same single routing marker. The rtl check, the
+clocks and the rest were not run again on the repaired top. The rtl check also lists 20 local-retiming route
 registers and two tile route inputs as different from the RTL, with 24
 RTL registers without a partner; these were not examined.
 

@@ -40,7 +40,7 @@ recorded in [runs/](runs/README.rst).
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
-| Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check fail on a counter bit that the scan restitch wired to chain 32's end (repair routing) | r27, signoff run on 473a3f4 |
+| Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check failed on a counter bit that the scan restitch wired to chain 32's end; after the repair equivalence and gate-level runs pass | r27, signoff run on 473a3f4; repair: --only run on 38a7ae8 |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r22, e75a084; signoff run on 1954c2f |
 | Top routing | no overflow, no DRC | ECO routing afresh to 2 violations (two rechecks on one net) after five iterations; sign-off: no short, LVS trace clean, DRC markers only inside the copies of the r17 tile | r21, 81263f8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
@@ -87,12 +87,12 @@ against 1.9%) on r24, and the flow's own merged-mode constraints
 Open at the top, each with its figure in `signoff/pending` or above:
 
 - function: the scan restitch of the tree stage (r17 on) handed a counter
-  bit (router 5, counter 3, bit 26) the value of chain 32's new last flop,
-  which equivalence, the gate-level runs and the rtl check show (r27).
-  The restitch is fixed, and the routed top's repair (one pin moved back,
-  `make eco-reconnect-noc_fabric`) had not finished routing when this was
-  written. The rtl check also lists 20 local-retiming route registers
-  that were not yet examined;
+  bit (router 5, counter 3, bit 26) the value of chain 32's new last flop
+  (r27's whole run). The restitch is fixed, and on the routed top repaired
+  by `make eco-reconnect-noc_fabric` equivalence and all gate-level runs
+  pass (--only run on 38a7ae8). The rtl check also lists 20
+  local-retiming route registers that were not yet examined, and has not
+  run on the repaired top;
 - setup -80.0 ps at router 7's step gate, whose clock pin is about 170 ps
   ahead of the registers it gates, so the events need a register near
   the counters or the counters near their strips;
