@@ -304,3 +304,51 @@ marked so.
      - minor
      - Every stage's delay is read once before any stage goes.
      - r27, the top's ECO round
+   * - DR-36
+     - Proposed for the top's setup miss at the counters' step gates (r27,
+       -80.0 ps): a register event_seen beside each router, loaded with
+       the OR of the tile's events on the event registers' gated clock,
+       so that one registered bit crosses the die into the step gate's
+       enable in place of the OR of every event bit. The frozen RTL
+       changes, so the change needs its reason, the bench, equivalence
+       with the changed RTL and the specification, or an ECO patch.
+     - serious
+     - Not built. The reason is the r27 and r28 slack reports. The choice
+       between a rebuild of the top and an ECO patch is open.
+     - not yet run
+   * - DR-37
+     - The enable's OR has about 37 inputs (35 step bits, the reset and
+       event_seen), and the mapper balances it on flop outputs that all
+       arrive at time zero, so event_seen can stay two or three levels
+       from the gate and the change would gain one level (about 90 ps),
+       not the three (about 260 ps) that the r27 path shows.
+     - serious
+     - A second register step_any on the step clock, always equal to the
+       OR of the step bits, so that the enable is one three-input OR. The
+       depth from event_seen to the gate is read after synthesis.
+     - not yet run
+   * - DR-38
+     - The eight new flops need scan. The restitch of r27 miswired a
+       counter bit once already.
+     - moderate
+     - The new flops join the chains at placement with the rest; scan
+       shift through every chain and equivalence are run after the
+       rebuild.
+     - not yet run
+   * - DR-39
+     - A stuck-at-one event_seen or a wrong reset value changes only
+       power, so no count check catches it and such mutants survive.
+     - moderate
+     - Assertions, armed like the counters' checks and off while scan_en
+       is high: event_seen equals the OR of the event bits, and any event
+       bit opens the step gate. The bench gets directed cases with one
+       isolated event while the step gate is closed, in the first cycle
+       after reset, and just before a read.
+     - not yet run
+   * - DR-40
+     - The eight new nets are long wires from the strips to the west
+       column, where 39 pins still miss slew (r27).
+     - minor
+     - The new nets are buffered by plan with the other event nets, and
+       their slew is reported in the run that builds them.
+     - not yet run

@@ -291,3 +291,13 @@ marks a figure the run did not reach.
      - 0
      - 1 (top); 0 tile
      - 2,059 hold buffers removed, 240 cells added by hold repair at the top
+   * - r28
+     - 0f243d1
+     - top
+     - whole run of the repaired r27 top, with no layout change; flat timing of the r27 layouts
+     - -79.9 (sign-off, func, top)
+     - --
+     - -57.5 (sign-off, top, fast)
+     - 0
+     - 1 (top)
+     - no change; rtl, equivalence and all gate-level runs pass

@@ -16,14 +16,14 @@ noc_fabric,core_area_um2,103350
 noc_fabric,die_area_um2,104930
 noc_fabric,excepted_endpoints,104
 noc_fabric,exceptions,8
-noc_fabric,hold_slack_ns,-0.057499
+noc_fabric,hold_slack_ns,-0.057544
 noc_fabric,max_delays_ns,10.909
 noc_fabric,period_ns,0.909
-noc_fabric,power_mw,118.844
-noc_fabric,setup_slack_ns,-0.080048
+noc_fabric,power_mw,118.841
+noc_fabric,setup_slack_ns,-0.079946
 noc_fabric,synth_cells,22810
 noc_fabric,timed_endpoints,28578
-noc_fabric,wire_length_um,374352
+noc_fabric,wire_length_um,374339
 router_tile,bench_buffered_hop_cycles,3
 router_tile,bench_bypass_hop_cycles,3
 router_tile,bench_cycles,3569

@@ -21,10 +21,12 @@ flow, finished with its ECO, with r22's figures to the last digit, setup +10.32 
 hold +6.36 ps). The top (r27) has the strip regions and matched clock
 trunk of r25 and two ECO rounds on its routed layout, the second of which
 shortens late clock delay chains on the extracted layout and removes the
-hold buffers that the skew had called for. Its last whole run misses
-setup by 80.0 ps (15 endpoints, one router's events into its counters'
-step gate), hold by 57.5 ps at one strip's local inputs, port skew by 1.6
-ps, and slew on 39 pins, and leaves one routing marker.
+hold buffers that the skew had called for. Its last whole run (r28, on the
+top repaired after a scan restitch fault) passes equivalence, the rtl
+check and all gate-level runs, and misses setup by 79.9 ps (15 endpoints,
+one router's events into its counters' step gate), hold by 57.5 ps at one
+strip's local inputs, port skew by 1.4 ps, and slew on 39 pins, and
+leaves one routing marker.
 
 ## Targets and results
 
@@ -36,11 +38,12 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.32 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r27, signoff run on 8d1ef2c (r22 gave the same) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.8 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r27, signoff run on 8d1ef2c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
-| Flat timing through the tiles | 909 ps | slow: setup -360.7 ps (top to tile), inside a tile +0.3 ps; hold -86.9 ps (tile to top). Fast: hold -83.6 ps (top), tile to tile -9.3 ps on 54 endpoints, inside a tile +3.2 ps. Not yet run on the rebuilt layouts (r22, r24) | r17 and r19, flat_timing.tcl, recorded in 4c56746 |
+| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.8 ps setup, +23.5 ps hold; tile to tile +202.1 / +42.0; tile to top +152.2 / +41.9; top to tile +252.4 / +50.2), the top's own -79.2 ps setup and -45.3 ps hold as in sign-off; shift, slow: setup met, hold -180.8 ps on 16 top endpoints at the config gates' enables (cause not examined); fast not yet recorded | r28, flat_timing.tcl on the r27 layouts, 0f243d1 |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
 | Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check failed on a counter bit that the scan restitch wired to chain 32's end; after the repair equivalence and gate-level runs pass | r27, signoff run on 473a3f4; repair: --only run on 38a7ae8 |
+| Top, repaired r27 layout, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -79.9 ps (15 endpoints); hold -57.5 ps (fast, 178 endpoints, router 0's local inputs); port skew 46.9 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; equivalence, rtl, gate-level runs (22 of 22), DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r28, signoff run on 0f243d1 |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r22, e75a084; signoff run on 1954c2f |
 | Top routing | no overflow, no DRC | ECO routing afresh to 2 violations (two rechecks on one net) after five iterations; sign-off: no short, LVS trace clean, DRC markers only inside the copies of the r17 tile | r21, 81263f8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
@@ -86,19 +89,15 @@ against 1.9%) on r24, and the flow's own merged-mode constraints
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- function: the scan restitch of the tree stage (r17 on) handed a counter
-  bit (router 5, counter 3, bit 26) the value of chain 32's new last flop
-  (r27's whole run). The restitch is fixed, and on the routed top repaired
-  by `make eco-reconnect-noc_fabric` equivalence and all gate-level runs
-  pass (--only run on 38a7ae8). The rtl check also lists 20
-  local-retiming route registers that were not yet examined, and has not
-  run on the repaired top;
-- setup -80.0 ps at router 7's step gate, whose clock pin is about 170 ps
-  ahead of the registers it gates, so the events need a register near
-  the counters or the counters near their strips;
-- hold -57.5 ps at router 0's local inputs, new in r27, most likely from
-  the trim's merge of strip 0's clock feed net (DR-29);
-- port skew 47.1 ps against 45.5 (strips of routers 0 and 4, whose feeds
+- setup -79.9 ps at router 7's step gate, whose clock pin is about 170 ps
+  ahead of the registers it gates, with the OR of the event bits formed
+  after the die crossing; a registered any-event bit beside each router
+  is proposed and reviewed (DR-36 to DR-40), not built;
+- hold -57.5 ps at router 0's local inputs, new in r27: strip 0 stands
+  79 ps (fast) behind the input budget's reference register in strip 2,
+  behind the feed net that the trim merged (DR-29); it needs a hold
+  repair on this layout's own extraction;
+- port skew 46.9 ps against 45.5 (strips of routers 0 and 4, whose feeds
   detour between the tile columns), slew on 39 pins, one routing marker;
 - the half-injection power ratio, 39.5% for the eight tiles measured
   instance by instance on the routed tile (r27), the top's own cells not
