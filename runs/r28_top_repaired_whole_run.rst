@@ -93,12 +93,44 @@ In shift at the slow corner, setup is met (+5,722 ps) and hold misses by
 180.8 ps on 16 endpoints in the top, the worst from
 u_axi_slave/config_update[4] into the enable of
 gen_sideband[4].u_sideband.u_config_gate. Sign-off's shift mode meets
-these. The cause, most likely a clock-gate enable check that the script's
-shift constraints time and sign-off's do not, was not examined. The fast
-corner had not finished when this was written.
+these. In the script's report the launch clock axi_scan_clk starts at
+the AXI clock gate's output with no source latency, so about 180 ps of
+the scan clock's insertion is missing from the launch side. The
+script's handling of that generated clock in shift is the likely cause,
+not yet confirmed.
+
+At the fast corner (``make flat-timing-fast NUM_CORES=4``), func setup is
+met (+129.6 ps) and hold reads -59.0 ps in the top (178 endpoints, the
+local inputs of router 0 as in sign-off), -10.1 ps from the top into the
+tiles (141 endpoints, not examined), and is met inside a tile (+6.4 ps),
+tile to tile (+13.6 ps) and tile to top (+5.2 ps). Shift at the fast
+corner reads hold -167.5 ps, from the same config gates.
 
 Not run
 -------
 
-No ECO round ran in r28. The top's power ratios by instance, the IR maps
-at 1.25 times and the top's hand-off views were not run.
+Power
+-----
+
+``scripts/power_ratios.py noc_fabric -j 4`` (each tile at its own run's
+figure) gives idle 13.0% (15.45 of 118.84 mW, pass) and half injection
+40.6% (48.21 of 118.84 mW). ``scripts/instance_power.py -j 8``, which
+replays each tile instance from its own pins in the fabric bench and
+takes the top's own cells from those runs, gives the first figures of
+the whole fabric by one method:
+
+=========== ============= ========== =========== =========
+Workload    Top's cells   Tiles      Total       Ratio
+=========== ============= ========== =========== =========
+Full load   15.09 mW      92.14 mW   107.23 mW   --
+Idle        2.33 mW       13.12 mW   15.44 mW    14.4% (limit 15%)
+Half        5.06 mW       36.42 mW   41.49 mW    38.7% (limit 35%)
+=========== ============= ========== =========== =========
+
+The half-injection miss is real. Its cause by domain was not examined.
+
+Not run
+-------
+
+No ECO round ran in r28. The IR maps at 1.25 times and the top's
+hand-off views were not run.

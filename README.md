@@ -38,7 +38,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.32 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r27, signoff run on 8d1ef2c (r22 gave the same) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.8 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r27, signoff run on 8d1ef2c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
-| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.8 ps setup, +23.5 ps hold; tile to tile +202.1 / +42.0; tile to top +152.2 / +41.9; top to tile +252.4 / +50.2), the top's own -79.2 ps setup and -45.3 ps hold as in sign-off; shift, slow: setup met, hold -180.8 ps on 16 top endpoints at the config gates' enables (cause not examined); fast not yet recorded | r28, flat_timing.tcl on the r27 layouts, 0f243d1 |
+| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.8 ps setup, +23.5 ps hold; tile to tile +202.1 / +42.0; tile to top +152.2 / +41.9; top to tile +252.4 / +50.2), the top's own -79.2 ps setup and -45.3 ps hold as in sign-off; shift, slow: setup met, hold -180.8 ps on 16 top endpoints at the config gates' enables (the script's axi_scan_clk has no source latency, likely its own fault); func, fast: setup +129.6 ps, hold -59.0 ps (top), -10.1 ps top to tile on 141 endpoints, met inside and between tiles | r28, flat_timing.tcl on the r27 layouts, 0f243d1 |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
@@ -62,7 +62,7 @@ recorded in [runs/](runs/README.rst).
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | reset_xcheck.py on cc06bc1 |
 | Power, full load | recorded, no limit | tile 12.97 mW (r22), top with its tiles 118.80 mW (r21), over the bench's full-load window | signoff runs: r22 on 1954c2f, r21 on 81263f8 |
 | Idle power | at most 15% of full load | tile 12.6% (1.64 of 12.97 mW, r22); top 12.6% (15.06 of 119.77 mW, r24 with the r22 tile) | power_ratios.py: r22 on f2ed251, r24 on 249417a |
-| Two ports at half injection | at most 35% of full load | each tile instance replayed from its own pins in the fabric bench on the routed r27 tile with its extraction: the eight tiles 39.5% (36.42 of 92.14 mW; idle 14.2%); the top's own cells not yet measured this way; the older all-tiles-loaded estimate gave 40.0% (r24) | instance_power.py on 8568e91 |
+| Two ports at half injection | at most 35% of full load | 38.7% of the fabric (41.49 of 107.23 mW; top's cells 5.06 mW, tiles 36.42 mW), each tile instance replayed from its own pins in the fabric bench on the routed r27 tile, the top's cells from its own runs; idle 14.4% by the same method | r28, instance_power.py on 0f243d1 |
 | Hold buffers by path | caused, not padded | tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs; top (r26 hold stage): 6,417, of which 5,506 behind input ports, 819 on scan shift paths, none between the top and a tile (r25 stock tree: 684) | hold_classes.tcl on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88%, VSS 1.72%, worst in the east column's tiles (r21: 9.97%, 5.33%); at full load tile 0.31% (VDD) and 0.33% (VSS), top 1.19% (VDD) and 1.04% (VSS) | ir_map.py on r24 with r22; signoff ir of r22 and of r24 (--only power,ir), both on 1954c2f |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
@@ -99,9 +99,11 @@ Open at the top, each with its figure in `signoff/pending` or above:
   repair on this layout's own extraction;
 - port skew 46.9 ps against 45.5 (strips of routers 0 and 4, whose feeds
   detour between the tile columns), slew on 39 pins, one routing marker;
-- the half-injection power ratio, 39.5% for the eight tiles measured
-  instance by instance on the routed tile (r27), the top's own cells not
-  yet measured the same way;
+- the half-injection power ratio, 38.7% of the whole fabric measured
+  instance by instance (r28), cause by domain not yet found;
+- flat timing: hold -10.1 ps from the top into the tiles at the fast
+  corner (141 endpoints), and the shift-mode figures of the script,
+  whose generated AXI scan clock lacks its source latency (r28);
 - flat timing on the current layouts; `make signoff` end to end in one
   invocation; release 1.0.
 
