@@ -304,7 +304,7 @@ shares-noc_fabric:
 
 # Flat timing of the top through its tiles, from sign-off's netlists and
 # parasitics, one mode and corner a session, each mode with its own
-# constraints
+# constraints. Every corner runs even when one misses.
 FLAT_CORNERS      = slow fast
 FLAT_MODES        = func shift
 flat_library_slow = WC_NLDM_LIB_FILES
@@ -312,7 +312,10 @@ flat_library_fast = BC_NLDM_LIB_FILES
 flat_libraries    = $(shell $(call orfs,router_tile) print-$(flat_library_$(1)) | sed -n 's/^$(flat_library_$(1)): //p')
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS))
-flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+flat-timing:
+	status=0; for corner in $(FLAT_CORNERS); do \
+	    $(MAKE) --no-print-directory flat-timing-$$corner || status=1; \
+	done; exit $$status
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 	status=0; for mode in $(FLAT_MODES); do \

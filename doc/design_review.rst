@@ -313,9 +313,11 @@ marked so.
        changes, so the change needs its reason, the bench, equivalence
        with the changed RTL and the specification, or an ECO patch.
      - serious
-     - Not built. The reason is the r27 and r28 slack reports. The choice
-       between a rebuild of the top and an ECO patch is open.
-     - not yet run
+     - Built with a rebuild of the top, since the build folder was empty
+       and both levels had to be laid out again anyway (r29). The reason
+       is the r27 and r28 slack reports. Specification 3.5 describes the
+       two registers.
+     - r29: bench at RTL with the new assertions, the top's rebuild
    * - DR-37
      - The enable's OR has about 37 inputs (35 step bits, the reset and
        event_seen), and the mapper balances it on flop outputs that all
@@ -326,7 +328,9 @@ marked so.
      - A second register step_any on the step clock, always equal to the
        OR of the step bits, so that the enable is one three-input OR. The
        depth from event_seen to the gate is read after synthesis.
-     - not yet run
+       r29's synthesis maps the enable to one OR3x1 with event_seen on
+       one input.
+     - r29, the top's synthesis
    * - DR-38
      - The eight new flops need scan. The restitch of r27 miswired a
        counter bit once already.
@@ -343,8 +347,10 @@ marked so.
        is high: event_seen equals the OR of the event bits, and any event
        bit opens the step gate. The bench gets directed cases with one
        isolated event while the step gate is closed, in the first cycle
-       after reset, and just before a read.
-     - not yet run
+       after reset, and just before a read. The assertions fired on two
+       hand-made mutants (the enable without event_seen; event_seen stuck
+       at one) in the bench's idle, half and workload tests.
+     - r29, bench at RTL on hand-made mutants
    * - DR-40
      - The eight new nets are long wires from the strips to the west
        column, where 39 pins still miss slew (r27).

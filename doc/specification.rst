@@ -455,6 +455,22 @@ Each router's event lines are registered once beside its tile and counted in
 the west column. The counters count events (flits per output, bypass captures
 and wake-ups) rather than cycles, so they are still when the fabric is idle.
 
+Beside the event bits, each router's event register holds ``event_seen``,
+the OR of the same events, loaded at the same clock edges and reset with
+them, so that it always equals the OR of the registered event bits. It is
+the one bit that crosses the die to open the clock gate of that router's
+step register in the west column. The step register holds, beside each
+counter's step, ``step_any``, the OR of the steps, loaded from the event
+bits at the same edges. The step register's gate opens on
+``!rst_n | event_seen | step_any``: three registered bits, in place of an
+OR of every event and step bit formed after the crossing, which missed
+setup by 80 ps at the gate's enable in runs r27 and r28. An event is
+counted in the same cycle as before the change; the counts are unchanged.
+Assertions in the counters check both equalities and that every event bit
+finds the step gate open, from the third edge of a reset until scan_en
+rises. After a scan shift the registers hold scan data, and a reset is
+needed before the counts mean anything, as before the change.
+
 4 Sizes and budgets
 ===================
 

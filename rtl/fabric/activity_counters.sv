@@ -17,6 +17,7 @@ module activity_counters
   input  logic [NUM_ROUTERS-1:0][NUM_PORTS-1:0]   event_flit,
   input  logic [NUM_ROUTERS-1:0][NUM_PORTS-1:0]   event_bypass,
   input  logic [NUM_ROUTERS-1:0][NUM_DOMAINS-1:0] event_wake,
+  input  logic [NUM_ROUTERS-1:0]                  event_seen,
 
   // Clear and read, AXI domain
   input  logic                                   clear_request,
@@ -54,6 +55,7 @@ module activity_counters
       .event_flit   (event_flit[k]),
       .event_bypass (event_bypass[k]),
       .event_wake   (event_wake[k]),
+      .event_seen   (event_seen[k]),
       .clear        (clear[k]),
       .count        (count[k])
     );

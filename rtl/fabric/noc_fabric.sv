@@ -1467,6 +1467,7 @@ module noc_fabric
   logic [NUM_ROUTERS-1:0][NUM_PORTS-1:0]   event_flit;
   logic [NUM_ROUTERS-1:0][NUM_PORTS-1:0]   event_bypass;
   logic [NUM_ROUTERS-1:0][NUM_DOMAINS-1:0] event_wake;
+  logic [NUM_ROUTERS-1:0]                  event_seen;
 
   for (genvar k = 0; k < NUM_ROUTERS; k++) begin : gen_sideband
     router_sideband u_sideband (
@@ -1485,7 +1486,8 @@ module noc_fabric
       .tile_event_wake   (tile_event_wake[k]),
       .event_flit        (event_flit[k]),
       .event_bypass      (event_bypass[k]),
-      .event_wake        (event_wake[k])
+      .event_wake        (event_wake[k]),
+      .event_seen        (event_seen[k])
     );
   end
 
@@ -1511,6 +1513,7 @@ module noc_fabric
     .event_flit    (event_flit),
     .event_bypass  (event_bypass),
     .event_wake    (event_wake),
+    .event_seen    (event_seen),
     .clear_request (clear_request),
     .clear_router  (clear_router),
     .clear_index   (clear_index),

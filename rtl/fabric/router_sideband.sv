@@ -26,7 +26,8 @@ module router_sideband
   input  logic [NUM_DOMAINS-1:0] tile_event_wake,
   output logic [NUM_PORTS-1:0]   event_flit,
   output logic [NUM_PORTS-1:0]   event_bypass,
-  output logic [NUM_DOMAINS-1:0] event_wake
+  output logic [NUM_DOMAINS-1:0] event_wake,
+  output logic                   event_seen
 );
 
   // ==========================================================================
@@ -55,16 +56,19 @@ module router_sideband
   // Event register
   // ==========================================================================
 
+  // event_seen is the OR of the event bits, registered with them: the one
+  // bit that crosses the die to open the step gate of this router's
+  // counters, in place of an OR of every event bit formed after the
+  // crossing (design review DR-36). It loads at every edge that loads the
+  // event bits and is reset with them, so it always equals their OR.
   logic tile_event_any;
-  logic event_any;
   logic event_clk;
 
   assign tile_event_any = |{tile_event_flit, tile_event_bypass, tile_event_wake};
-  assign event_any      = |{event_flit, event_bypass, event_wake};
 
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (!rst_n | tile_event_any | event_any),
+    .enable      (!rst_n | tile_event_any | event_seen),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
@@ -74,10 +78,12 @@ module router_sideband
       event_flit   <= '0;
       event_bypass <= '0;
       event_wake   <= '0;
+      event_seen   <= 1'b0;
     end else begin
       event_flit   <= tile_event_flit;
       event_bypass <= tile_event_bypass;
       event_wake   <= tile_event_wake;
+      event_seen   <= tile_event_any;
     end
   end
 
