@@ -71,7 +71,8 @@
       "+test=pulse",
       "+test=idle",
       "+test=half",
-      "+test=workload"
+      "+test=workload",
+      "+test=counter_events"
     ]
   },
   "spec": "doc/specification.rst",

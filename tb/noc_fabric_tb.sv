@@ -2297,6 +2297,342 @@ module noc_fabric_tb;
   endtask
 
   // ==========================================================================
+  // test=counter_events
+  // ==========================================================================
+
+  localparam int PORT_NORTH   = 0;
+  localparam int PORT_EAST    = 1;
+  localparam int PORT_WEST    = 3;
+  localparam int PORT_LOCAL   = 4;
+  localparam int COUNTERS     = 7;
+  localparam int COUNT_BYPASS = 5;
+  localparam int COUNT_WAKE   = 6;
+  localparam int SWEEP_STEPS  = 24;
+  localparam int SWEEP_ACCESS = 20;
+
+  string counter_names [COUNTERS] = '{"FLITS_NORTH", "FLITS_EAST", "FLITS_SOUTH", "FLITS_WEST", "FLITS_LOCAL",
+                                      "BYPASS", "WAKE"};
+
+  // Core cycles of the read handshakes, counted as the port monitors count flits
+  int read_address_cycle;
+  int read_data_cycle;
+
+  always @(negedge clk) begin
+    if (divider_phase && axi_arvalid && axi_arready) begin
+      read_address_cycle <= cycle;
+    end
+    if (divider_phase && axi_rvalid && axi_rready) begin
+      read_data_cycle <= cycle;
+    end
+  end
+
+  // Output port in the tile frame, by X then Y. Both rows reach each other
+  // through their own north ports.
+  function automatic int route_port(int router, int destination);
+    if (destination % 4 > router % 4) begin
+      return PORT_EAST;
+    end else if (destination % 4 < router % 4) begin
+      return PORT_WEST;
+    end else if (destination / 4 != router / 4) begin
+      return PORT_NORTH;
+    end
+    return PORT_LOCAL;
+  endfunction
+
+  // Sleepable domains that a flit wakes at one router of an idle fabric
+  function automatic int woken(int router, int in_port, int out_port);
+    logic [31:0] ever_on;
+    if (!config_shadow[router][0][0]) begin
+      return 0;
+    end
+    ever_on = config_shadow[router][2];
+    return $countones(~ever_on[4 * in_port +: 4]) + int'(!ever_on[20 + out_port]);
+  endfunction
+
+  // Counter steps of one flit along its path. After a long idle time every
+  // sleepable domain sleeps, so the flit also wakes the input and output it
+  // uses at each router, and is caught by the bypass register at its source
+  // when its local VC may sleep.
+  task automatic add_path(int source, int destination, int vc, logic idle, inout int steps [ROUTERS][COUNTERS]);
+    int router;
+    int in_port;
+    int out_port;
+    router  = source;
+    in_port = PORT_LOCAL;
+    if (idle && config_shadow[source][0][0] && !config_shadow[source][2][4 * PORT_LOCAL + vc]) begin
+      steps[source][COUNT_BYPASS]++;
+    end
+    forever begin
+      out_port = route_port(router, destination);
+      steps[router][out_port]++;
+      if (idle) begin
+        steps[router][COUNT_WAKE] += woken(router, in_port, out_port);
+      end
+      if (out_port == PORT_LOCAL) begin
+        break;
+      end
+      case (out_port)
+        PORT_EAST: begin
+          router  = router + 1;
+          in_port = PORT_WEST;
+        end
+        PORT_WEST: begin
+          router  = router - 1;
+          in_port = PORT_EAST;
+        end
+        default: begin
+          router  = (router + 4) % ROUTERS;
+          in_port = PORT_NORTH;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic read_all_counters(output int values [ROUTERS][COUNTERS], input string what);
+    logic [31:0] value;
+    for (int r = 0; r < ROUTERS; r++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        read_counter(r, FLITS_NORTH + 12'(4 * c), value, what);
+        values[r][c] = int'(value);
+      end
+    end
+  endtask
+
+  // Every counter's step since a snapshot, after sixteen quiet cycles. The
+  // local outputs are also held against the flits seen leaving each port.
+  // A step expected below zero is not checked.
+  task automatic check_counter_steps(int at_start [ROUTERS][COUNTERS], int given [ROUTERS],
+                                     int expected [ROUTERS][COUNTERS], string what);
+    int at_end [ROUTERS][COUNTERS];
+    wait_cycles(20);
+    read_all_counters(at_end, what);
+    for (int r = 0; r < ROUTERS; r++) begin
+      if (out_given[r] - given[r] != expected[r][PORT_LOCAL]) begin
+        fail($sformatf("%s: loc%0d delivered %0d flits, %0d sent to it", what, r, out_given[r] - given[r],
+                       expected[r][PORT_LOCAL]));
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (expected[r][c] >= 0 && at_end[r][c] - at_start[r][c] != expected[r][c]) begin
+          fail($sformatf("%s: router %0d %s counted %0d, %0d expected (interface 7.1, specification 3.5)",
+                         what, r, counter_names[c], at_end[r][c] - at_start[r][c], expected[r][c]));
+        end
+      end
+    end
+  endtask
+
+  // One flit after a long idle time, with every step gate closed
+  task automatic check_isolated_flit(int source, int destination, int vc, string what);
+    int at_start [ROUTERS][COUNTERS];
+    int given [ROUTERS];
+    int expected [ROUTERS][COUNTERS];
+    read_all_counters(at_start, what);
+    given    = out_given;
+    expected = '{default: '{default: 0}};
+    add_path(source, destination, vc, 1'b1, expected);
+    wait_cycles(300);
+    push(source, destination, vc, 1);
+    drain(100, what);
+    wait_cycles(300);
+    check_counter_steps(at_start, given, expected, what);
+  endtask
+
+  // One flit from every router in the first cycle the interface allows after
+  // a core reset: link up rises with the first credits, and a flit may follow
+  // in the next cycle. Wake-ups depend on how far the idle counts ran after
+  // the reset, so they are not checked.
+  task automatic check_flits_after_reset();
+    int cleared [ROUTERS][COUNTERS];
+    int given [ROUTERS];
+    int expected [ROUTERS][COUNTERS];
+    int rise;
+    cleared  = '{default: '{default: 0}};
+    expected = '{default: '{default: 0}};
+    assert_core_reset();
+    wait_cycles(8);
+    for (int k = 0; k < ROUTERS; k++) begin
+      push(k, stream_destination[k], 0, 1);
+      add_path(k, stream_destination[k], 0, 1'b0, expected);
+    end
+    for (int r = 0; r < ROUTERS; r++) begin
+      expected[r][COUNT_WAKE] = -1;
+    end
+    given = out_given;
+    release_core_reset();
+    wait_link_up(40, "a core reset");
+    rise = cycle;
+    drain(100, "first flits after reset");
+    for (int k = 0; k < ROUTERS; k++) begin
+      if (last_taken[k] != rise + 1) begin
+        fail($sformatf("first flits after reset: loc%0d sent %0d cycles after link up rose, 1 expected", k,
+                       last_taken[k] - rise));
+      end
+    end
+    check_counter_steps(cleared, given, expected, "first flits after reset");
+  endtask
+
+  // A sweep step starts at an AXI edge. The access goes out SWEEP_ACCESS
+  // cycles later and the flit in cycle n, so over the sweep the flit's event
+  // moves from well before the access to after it.
+  task automatic sweep_start();
+    @(negedge clk);
+    while (!divider_phase) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // One flit per step, its event reaching the counter before, in and after
+  // the cycle the read samples. The read returns the count with or without
+  // the flit, and since a read samples its counter at one edge after its
+  // address, once a read misses the flit it misses every later one too. The
+  // next read must count the flit exactly once.
+  task automatic sweep_read(int source, int destination);
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [31:0] settled;
+    logic        counted;
+    logic        missed;
+    int          lead;
+    int          threshold;
+    string       what;
+
+    read_counter(destination, FLITS_LOCAL, count, "read sweep");
+    counted   = 1'b0;
+    missed    = 1'b0;
+    threshold = 0;
+    for (int n = 0; n < SWEEP_STEPS; n++) begin
+      what = $sformatf("read sweep, flit sent %0d cycles into the read", n);
+      sweep_start();
+      fork
+        begin
+          wait_cycles(n);
+          push(source, destination, 0, 1);
+        end
+        begin
+          wait_cycles(SWEEP_ACCESS);
+          read_counter(destination, FLITS_LOCAL, value, what);
+        end
+      join
+      drain(100, what);
+      lead = read_address_cycle - last_given[destination];
+      if (value != count && value != count + 1) begin
+        fail($sformatf("%s: FLITS_LOCAL of router %0d reads %0d, %0d or %0d expected (interface 7.3)", what,
+                       destination, value, count, count + 1));
+      end else if (value == count + 1) begin
+        if (missed) begin
+          fail($sformatf("%s: the read counts a flit sent later than one it missed", what));
+        end
+        counted   = 1'b1;
+        threshold = lead;
+
+        // The flit leaves the router one cycle before it leaves the retiming
+        if (last_given[destination] - 1 > read_data_cycle) begin
+          fail($sformatf("%s: the read counts a flit that left the router after the read data", what));
+        end
+      end else begin
+        missed = 1'b1;
+
+        // Events reach the counter within eight cycles, and one more covers the retiming
+        if (lead >= 9) begin
+          fail($sformatf("%s: the read misses a flit that left loc%0d %0d cycles before the address (interface 7.3)",
+                         what, destination, lead));
+        end
+      end
+      wait_cycles(20);
+      read_counter(destination, FLITS_LOCAL, settled, what);
+      if (settled != count + 1) begin
+        fail($sformatf("%s: FLITS_LOCAL of router %0d reads %0d after one flit, %0d expected", what, destination,
+                       settled, count + 1));
+      end
+      count = settled;
+    end
+    if (!counted || !missed) begin
+      fail("read sweep: the flits did not reach the counter both before and after the read sampled it");
+    end
+    $display("counter_events: the latest flit a read counts leaves loc%0d in the read address cycle + %0d",
+             destination, -threshold);
+  endtask
+
+  // The same around a clear, with a read taken one AXI cycle before the
+  // clearing write. The read samples the counter at the edge before the
+  // clear acts, and the clear keeps the step of its own edge, so the read
+  // and the count left after the clear hold each flit exactly once.
+  task automatic sweep_clear(int source, int destination);
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [31:0] settled;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic        abandoned;
+    int          write_taken;
+    int          read_taken;
+    int          read_returned;
+    int          in_read;
+    int          kept;
+    string       what;
+
+    read_counter(destination, FLITS_LOCAL, count, "clear sweep");
+    in_read = 0;
+    kept    = 0;
+    for (int n = 0; n < SWEEP_STEPS; n++) begin
+      what = $sformatf("clear sweep, flit sent %0d cycles into the read and clear", n);
+      sweep_start();
+      fork
+        begin
+          wait_cycles(n);
+          push(source, destination, 0, 1);
+        end
+        begin
+          wait_cycles(SWEEP_ACCESS);
+          u_axi.access(1'b1, register_address(destination, FLITS_LOCAL), {$urandom}, 4'b1111,
+                       1'b1, register_address(destination, FLITS_LOCAL), 1, 1, 0,
+                       write_response, read_response, value, write_taken, read_taken, read_returned, abandoned);
+        end
+      join
+      drain(100, what);
+      if (write_response != OKAY || read_response != OKAY || write_taken != read_taken + 1) begin
+        fail($sformatf("%s: clear not taken one AXI cycle after the read, or not OKAY", what));
+      end
+      wait_cycles(20);
+      read_counter(destination, FLITS_LOCAL, settled, what);
+      if (value != count && value != count + 1) begin
+        fail($sformatf("%s: FLITS_LOCAL of router %0d reads %0d before the clear, %0d or %0d expected", what,
+                       destination, value, count, count + 1));
+      end else if (int'(value - count) + int'(settled) != 1) begin
+        fail($sformatf("%s: the read before the clear holds %0d flits and the count after it %0d, one flit sent (interface 7.3)",
+                       what, value - count, settled));
+      end else if (value == count + 1) begin
+        in_read++;
+        if (kept != 0) begin
+          fail($sformatf("%s: the read counts a flit sent later than one the clear kept", what));
+        end
+      end else begin
+        kept++;
+      end
+      count = settled;
+    end
+    if (in_read == 0 || kept == 0) begin
+      fail("clear sweep: the flits did not reach the counter both before and after the clear");
+    end
+    $display("counter_events: %0d flits counted before the clear, %0d kept after it", in_read, kept);
+  endtask
+
+  task automatic run_counter_events();
+    power_on();
+
+    // Isolated flits with the step gates closed, woken domains around them and none
+    check_isolated_flit(0, 7, 1, "isolated flit, gating on");
+    config_set_all(0, 32'h0, "gating off");
+    check_isolated_flit(7, 0, 0, "isolated flit, gating off");
+    config_set_all(0, 32'h1, "gating on");
+
+    check_flits_after_reset();
+
+    // Events just before and after a counter is sampled or cleared
+    sweep_read(1, 6);
+    sweep_clear(1, 6);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2321,18 +2657,19 @@ module noc_fabric_tb;
   initial begin
     #(1.0);
     case (test_name)
-      "uniform":    run_uniform();
-      "latency":    run_latency();
-      "stream":     run_stream();
-      "wake":       run_wake();
-      "config":     run_config();
-      "reset_core": run_reset_core();
-      "reset_axi":  run_reset_axi();
-      "pulse":      run_pulse();
-      "idle":       run_idle();
-      "half":       run_half();
-      "workload":   run_workload();
-      default:      fail($sformatf("no test named %s", test_name));
+      "uniform":        run_uniform();
+      "latency":        run_latency();
+      "stream":         run_stream();
+      "wake":           run_wake();
+      "config":         run_config();
+      "reset_core":     run_reset_core();
+      "reset_axi":      run_reset_axi();
+      "pulse":          run_pulse();
+      "idle":           run_idle();
+      "half":           run_half();
+      "workload":       run_workload();
+      "counter_events": run_counter_events();
+      default:          fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(10);
     if (scoreboard_pending != 0) begin
