@@ -148,6 +148,27 @@ if {$::trunk_mode} {
             -location [list [expr {[lindex $location 0] / $um}] [expr {[lindex $location 1] / $um}]] \
             -buffer_name clock_strip_delay_$k -net_name clock_strip_delay_net_$k
     }
+    # A strip less than half a stage early loses its measuring stage again
+    # (r29: strip 3 early by 2.2 ps, 21.9 ps late with the stage)
+    proc strip_unstage {k} {
+        set block [ord::get_db_block]
+        set driver [[[[$block findInst clock_strip_$k] findITerm A] getNet] getFirstOutput]
+        set stage [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        if {$stage eq "NULL" || [[$stage getMaster] getName] ne $::env(CLOCK_STRIP_DELAY_CELL)} {
+            utl::error FLW 949 "No delay stage drives clock_strip_$k."
+        }
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$stage findITerm Y]]
+        [$stage findITerm A] disconnect
+        [$stage findITerm Y] disconnect
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+    }
     set before [strip_offsets $tile_latency $allowance]
     for {set k 0} {$k < 8} {incr k} { strip_stage $k }
     set after [strip_offsets $tile_latency $allowance]
@@ -161,7 +182,8 @@ if {$::trunk_mode} {
             utl::error FLW 945 [format "Strip %d needs %d more delay stages, over the 24 allowed." $k $more]
         }
         for {set stage 0} {$stage < $more} {incr stage} { strip_stage $k }
-        puts [format "clock balance: strip %d early by %.1f ps, stage %.1f ps, %d stages" $k [dict get $before $k] $step [expr {1 + max(0, $more)}]]
+        if {$more < 0} { strip_unstage $k }
+        puts [format "clock balance: strip %d early by %.1f ps, stage %.1f ps, %d stages" $k [dict get $before $k] $step [expr {1 + $more}]]
     }
 
     # A strip late by more than half a stage would need its chain shortened
