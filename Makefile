@@ -11,7 +11,9 @@ NUM_CORES        ?= 4
 # The top's ECO routing stops after its fifth iteration (r21: 2 violations)
 ECO_DRT_END_ITERATION ?= 4
 # The top's ECO routes only the nets that it changed (r27); r26 took every
-# wire off (ECO_REROUTE_ALL = 1)
+# wire off (ECO_REROUTE_ALL = 1). The first round after the capped first
+# routing must take every wire off: r29's left 12,115 violations after
+# five iterations on the 9,393 that the first routing left.
 ECO_REROUTE_ALL       ?= 0
 # Nets whose wires come off before the top's ECO routing, named by a
 # DRT-1231 of an earlier attempt on the same database (r27)
@@ -244,6 +246,24 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 
+# A second round on the routed top with its own fresh extraction: hold at
+# the fast corner, then slew, setup and slow-corner hold, and routing of
+# what changed. The first round's hold session times nets that its clock
+# trim merged on the older extraction (DR-29); this round sees them routed.
+.PHONY: eco-repair-noc_fabric
+eco-repair-noc_fabric: eco-parasitics-noc_fabric
+	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_hold \
+	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS=hold ECO_ROUTE=0 \
+	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
+	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_route \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup hold' ECO_ROUTE=1 \
+	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb \
+	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
+	$(call orfs,noc_fabric) do-6_report do-gds
+
 # A functional repair on the routed top: the pins of ECO_RECONNECT move to
 # the nets named, and the changed nets are routed again (r27: a counter bit
 # that the scan restitch had handed the new end of chain 32)
@@ -389,7 +409,7 @@ signoff:
 	$(MAKE) views-router_tile
 	signoff run signoff/router_tile.toml
 	$(MAKE) finish-noc_fabric
-	$(MAKE) eco-noc_fabric
+	$(MAKE) eco-noc_fabric ECO_REROUTE_ALL=1
 	signoff run signoff/noc_fabric.toml
 	$(MAKE) -k measure
 
