@@ -43,8 +43,8 @@ router_tile,excepted_endpoints,0
 router_tile,exceptions,2
 router_tile,hold_slack_ns,0.006361
 router_tile,period_ns,0.909
-router_tile,power_mw,12.9688
-router_tile,setup_slack_ns,0.01032
+router_tile,power_mw,12.9689
+router_tile,setup_slack_ns,0.010342
 router_tile,synth_cells,22641
 router_tile,timed_endpoints,31660
 router_tile,wire_length_um,239643
