@@ -316,8 +316,10 @@ marked so.
      - Built with a rebuild of the top, since the build folder was empty
        and both levels had to be laid out again anyway (r29). The reason
        is the r27 and r28 slack reports. Specification 3.5 describes the
-       two registers.
-     - r29: bench at RTL with the new assertions, the top's rebuild
+       two registers. r29's whole run has no miss at the step gates'
+       enables (r28 -79.9 ps); the worst setup path is now the step
+       register's data path (-33.3 ps).
+     - r29, bench at RTL with the new assertions, the top's whole run
    * - DR-37
      - The enable's OR has about 37 inputs (35 step bits, the reset and
        event_seen), and the mapper balances it on flop outputs that all
@@ -337,8 +339,8 @@ marked so.
      - moderate
      - The new flops join the chains at placement with the rest; scan
        shift through every chain and equivalence are run after the
-       rebuild.
-     - not yet run
+       rebuild. Both pass on r29 (36 chains; equivalence 6 of 6).
+     - r29, scan_shift_sim.py and the top's whole run
    * - DR-39
      - A stuck-at-one event_seen or a wrong reset value changes only
        power, so no count check catches it and such mutants survive.
@@ -356,5 +358,31 @@ marked so.
        column, where 39 pins still miss slew (r27).
      - minor
      - The new nets are buffered by plan with the other event nets, and
-       their slew is reported in the run that builds them.
-     - not yet run
+       their slew is reported in the run that builds them. Not buffered
+       by plan in r29: the worst slew of the top, 0.857 ns at the slow
+       corner, is router 4's event_seen net at its step gate's OR3.
+     - r29, the top's whole run (open)
+   * - DR-41
+     - The top's first ECO round, routing only its changed nets on top of
+       a first routing capped after iteration 0, ended at 12,115
+       violations after five iterations (r29).
+     - serious
+     - ``make signoff`` passes ECO_REROUTE_ALL=1 to the first round, as
+       r26 ran it; r29's second round with every wire off ended at 0.
+     - r29, the top's second ECO round
+   * - DR-42
+     - A round that takes every wire off routes the clock nets again, so
+       a clock trim made before it on an older extraction no longer
+       holds: port skew 79.4 ps in r29 against 46.9 ps in r28.
+     - serious
+     - Open. A trim belongs after the last routing of the clock nets, or
+       the round keeps the clock wires.
+     - r29, the top's whole run (open)
+   * - DR-43
+     - The trim aims the counters' step registers at the tiles' mean,
+       while their data come from strips that stand later; one stage out
+       of router 5's chain left its step register's data path at -33.3 ps.
+     - moderate
+     - Open. The step registers' target follows the strips that feed
+       them, or the count is formed beside the tile before the crossing.
+     - r29, the top's whole run (open)

@@ -301,3 +301,13 @@ marks a figure the run did not reach.
      - 0
      - 1 (top)
      - no change; rtl, equivalence and all gate-level runs pass
+   * - r29
+     - 766247d to 9f62ca3
+     - both
+     - both levels rebuilt on an empty build folder; the top with the registered event bits (DR-36, DR-37), a fix to the strips' balance, and two ECO rounds, the second with every wire routed again; whole runs of both levels
+     - -33.3 (sign-off, func, top); +10.34 tile
+     - --
+     - -1.9 (sign-off, top, fast); +6.36 tile
+     - 0
+     - 0 (top); 0 tile
+     - 4,396 hold buffers at the top's hold stage, 6,229 in the final top; tile SIGNOFF PASS

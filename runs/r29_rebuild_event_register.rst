@@ -118,3 +118,137 @@ congested gcell, and the first detailed routing left 9,393 violations
 Top, ECO round
 --------------
 
+The first round (``make eco-noc_fabric``) ran against views written from
+the routed tile before its ECO (insertion 291.1 ps slow). Its trim
+session read setup -80.11 ps and hold -49.64 ps (slow) on the first
+routing's extraction, and took 164 stages out of 161 of 425 chains, among
+them the one delay stage of strip 4, whose 289 registers stood 77.6 ps
+late on average. The hold session (fast) put in 1,184 hold buffers, from
+-64.22 to +5.02 ps, and the routing session repaired slew (197 buffers)
+and setup (-68.92 to +15.02 ps). Its routing then failed: it routed only
+the changed nets on top of the first routing, which had stopped after
+iteration 0 with 9,393 violations, and ended at 26,744, 18,407, 18,263,
+14,919 and 12,115 violations after iterations 0 to 4. r26's first round
+took every wire off and ended at 9.
+
+A second round (``make eco-repair-noc_fabric ECO_REROUTE_ALL=1
+ECO_DRT_END_ITERATION=7``, commit bc4758c) extracted that result afresh,
+which also shows strip 4 behind its merged feed net (DR-29). Its hold
+session (fast) read -88.23 ps and put in 660 hold buffers (+5.01 ps); its
+routing session read setup -52.62 ps, repaired slew (13 buffers) and
+setup (+15.25 ps), and routed every net again:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 9962.
+   [INFO DRT-0199]   Number of violations = 1165.
+   [INFO DRT-0199]   Number of violations = 646.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+(1 hour, 7 threads). ``make signoff`` now passes ECO_REROUTE_ALL=1 to the
+top's first round.
+
+The picture (``pictures/noc_fabric_r29.png``) shows the routed top: the
+counters in the west column, the sideband registers (528, with the eight
+event_seen bits) in the strips beside their tiles.
+
+Top sign-off
+------------
+
+``signoff run signoff/noc_fabric.toml --record -j 14`` on commit 9f62ca3,
+against the views of the tile after its ECO:
+
+===================================== ===================== =====================
+Item                                  r28 (0f243d1)         r29 (9f62ca3)
+===================================== ===================== =====================
+Setup, func, slow                     -79.9 ps, 15 ends     -33.3 ps, 19 ends
+Output setup, func, slow              met                   -1.3 ps, 2 ends
+Hold, fast                            -57.5 ps, 178 ends    -1.9 ps, 5 ends
+Port skew, slow (limit 45.5 ps)       46.9 ps, 9 regs       79.4 ps, 144 regs
+Slew, slow                            39 pins               13 pins
+Routing markers                       1                     0
+Gate-level runs                       22 of 22              24 of 24
+Mutants, all / control                pass                  pass (93.3%, 80.0%)
+Power, full load                      118.84 mW             118.40 mW
+Static drop, full load                pass                  1.19%
+===================================== ===================== =====================
+
+::
+
+   OPEN  slack        fail setup/func/SS: -0.033265 ns, gen_sideband[5].u_sideband.event_wake[1]$_SDFF_PN0_/QN
+                      to u_counters/gen_router[5].u_counters/step[33]$_SDFF_PN0_/D; 19 of 13375 endpoints miss
+                      fail hold/func/FF: -0.00191 ns, loc7_in_flit[32] to u_local_r1_c3.route_flit[32]$_DFF_P_/D; 5 of 13411
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.079417 ns (at most 0.04545),
+                      u_local_r0_c0.route_flit[0]$_DFF_P_/CLK at 0.6501, mean 0.5707; 144 of 1484 port registers over
+   SIGNOFF FAIL noc_fabric (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical
+
+The routing check failed only because its pending row had nothing left
+under it, and the row is removed. Equivalence, the rtl check (32 of
+20,082 points on random cycles, the counters' step registers, as in r28),
+DRC (217 of 1,081 windows), LVS, levels, structure, power and IR pass.
+
+Causes read from the reports
+----------------------------
+
+The step gate's enable no longer misses: the registered event bit took
+the 80 ps of r28 away. The worst setup path is now the step register's
+own data path, from strip 5's event registers (clock at 614.6 ps) through
+the count of 25 wake bits (about 670 ps, ten cells) into router 5's step
+register, whose clock stands at 518 ps. The first round's trim took one
+stage out of the gate chains of routers 4 to 7's counters (about 34 ps
+each), aiming at the tiles' mean, while these registers take their data
+from strips that stand later. A trim target for the step registers taken
+from the strips that feed them, or the count formed beside the tile
+before the crossing, would remove it. Neither was run.
+
+Port skew grew to 79.4 ps. The second round took every wire off, the
+clock nets too, after the first round's trim had balanced the strips on
+the first routing's extraction, so the balance was routed anew without a
+trim after it. Strip 0's registers came out about 80 ps behind the mean
+of the port registers. The 5 hold misses at router 7's inputs (-1.9 ps)
+and the display status output (-1.3 ps) are small and of the same kind.
+
+Hold buffers in the final top by class: 6,229, of which 4,565 behind
+input ports, 691 on scan shift paths, 706 between the top's own
+registers, 185 from a tile to the top and 48 from the top to a port.
+
+Measurements on r29
+-------------------
+
+==================================== ============================================
+Script                               Result
+==================================== ============================================
+IR map at 1.25 times full load       VDD 1.88% (tile u_tile_r0_c3), VSS 1.72%
+(``make ir-map``)                    (u_tile_r0_c2), limit 3%: pass. Top's own
+                                     cells 1.41% and 0.90%, the tile's own run
+                                     0.39% and 0.42%
+Scan shift, top (36 chains)          pass, 4,864 top flops and the tiles' 7,573
+(``make scan-shift-noc_fabric``)     each, 2,022 shift cycles
+Cell shares                          SLVT 11.3% of the fabric (29,893 of
+(``make shares-noc_fabric``)         264,397), flops behind gates 97.5% (63,822
+                                     of 65,466): pass
+Four-state reset simulation          pass (61 of 61 control outputs known from
+                                     cycle 4 after release)
+==================================== ============================================
+
+The maps are ``pictures/noc_fabric_r29_ir_vdd.png`` and
+``pictures/noc_fabric_r29_ir_vss.png``, written by scripts/ir_map.py.
+
+Not run on r29: flat timing, the per-instance power of the three
+workloads (instance_power.py), the hand-off views (``make views``) and
+``make signoff`` as one invocation. The stages were run by their own
+targets, side by side, which ``make signoff`` runs one after the other.
+
+Weaknesses
+----------
+
+- The mutant run of the top left a control mutant alive that inverts the
+  clear of one counter (activity_counters.sv:48, router 6's counter 2).
+  The counter_events test clears only some counters, so a test that
+  clears and reads every counter is still to be written.
+- The clear check of counter_events assumes that a read samples at the
+  edge before a clear of the next AXI cycle acts, which the interface
+  does not state.
+- The second ECO round's routing redoes the clock nets, so a clock trim
+  must follow it, or the round must keep the clock wires.
