@@ -230,6 +230,11 @@ Cell shares                          SLVT 11.3% of the fabric (29,893 of
                                      of 65,466): pass
 Four-state reset simulation          pass (61 of 61 control outputs known from
                                      cycle 4 after release)
+Power ratios (power_ratios.py)       tile idle 12.7% (1.64 of 12.97 mW), half
+                                     41.6% (informational, judged at the top);
+                                     top idle 13.0% (15.36 of 118.40 mW) pass,
+                                     half 40.6% (48.01 mW) by the estimate that
+                                     counts every tile at a loaded tile's figure
 ==================================== ============================================
 
 The maps are ``pictures/noc_fabric_r29_ir_vdd.png`` and

@@ -62,8 +62,8 @@ recorded in [runs/](runs/README.rst).
 | Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29, scan_shift_sim.py on bc4758c and 9f62ca3 |
 | Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release, with the registered event bits | r29, reset_xcheck.py on 9f62ca3 |
 | Power, full load | recorded, no limit | tile 12.97 mW, top with its tiles 118.40 mW (each tile at its own run's figure), over the bench's full-load window | r29, signoff runs on bc4758c and 9f62ca3 |
-| Idle power | at most 15% of full load | tile 12.6% (1.64 of 12.97 mW, r22); top 12.6% (15.06 of 119.77 mW, r24 with the r22 tile) | power_ratios.py: r22 on f2ed251, r24 on 249417a |
-| Two ports at half injection | at most 35% of full load | 38.7% of the fabric (41.49 of 107.23 mW; top's cells 5.06 mW, tiles 36.42 mW), each tile instance replayed from its own pins in the fabric bench on the routed r27 tile, the top's cells from its own runs; idle 14.4% by the same method | r28, instance_power.py on 0f243d1 |
+| Idle power | at most 15% of full load | tile 12.7% (1.64 of 12.97 mW); top with its tiles 13.0% (15.36 of 118.40 mW) | r29, power_ratios.py on bc4758c and 07f1390 |
+| Two ports at half injection | at most 35% of full load | 38.7% of the fabric (41.49 of 107.23 mW; top's cells 5.06 mW, tiles 36.42 mW), each tile instance replayed from its own pins in the fabric bench on the routed r27 tile, the top's cells from its own runs; idle 14.4% by the same method | r28, instance_power.py on 0f243d1; the estimate of power_ratios.py that counts every tile at a loaded tile's figure gives 40.6% on r29 (48.01 of 118.40 mW, 07f1390) |
 | Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r29): 6,229; tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.90%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33% | r29, ir_map.py and the signoff ir checks on 9f62ca3 and bc4758c |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
