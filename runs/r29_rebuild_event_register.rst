@@ -240,7 +240,26 @@ Power ratios (power_ratios.py)       tile idle 12.7% (1.64 of 12.97 mW), half
 The maps are ``pictures/noc_fabric_r29_ir_vdd.png`` and
 ``pictures/noc_fabric_r29_ir_vss.png``, written by scripts/ir_map.py.
 
-Not run on r29: flat timing, the per-instance power of the three
+Flat timing on the r29 layouts (``make flat-timing-slow`` and
+``make flat-timing-fast``, 4 threads each, side by side):
+
+=============== ================ ================ ================ ================
+Paths           func slow setup  func slow hold   func fast setup  func fast hold
+=============== ================ ================ ================ ================
+Inside a tile   +11.9            +23.2            +385.0           +6.4
+Tile to tile    +203.8           +37.6            +517.2           +9.6
+Tile to top     +145.2           +58.3            +296.5           -4.1 (14)
+Top             -32.5 (19)       +7.8             +80.9            -3.9 (17)
+Top to tile     +193.4           +33.9            +310.0           -8.4 (116)
+=============== ================ ================ ================ ================
+
+Figures in ps, failing endpoints in parentheses. The fast-corner hold
+misses at the tile boundary were not examined. Shift mode reads hold
+-186.7 ps (slow) and -178.7 ps (fast) at the config gates' enables in the
+top, as in r28, where the script's generated AXI scan clock has no source
+latency; sign-off's shift mode meets these paths.
+
+Not run on r29: the per-instance power of the three
 workloads (instance_power.py), the hand-off views (``make views``) and
 ``make signoff`` as one invocation. The stages were run by their own
 targets, side by side, which ``make signoff`` runs one after the other.

@@ -38,7 +38,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.34 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r29, signoff run on bc4758c (r22 and r27 gave the same to 0.02 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r29, signoff run on bc4758c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
-| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.8 ps setup, +23.5 ps hold; tile to tile +202.1 / +42.0; tile to top +152.2 / +41.9; top to tile +252.4 / +50.2), the top's own -79.2 ps setup and -45.3 ps hold as in sign-off; shift, slow: setup met, hold -180.8 ps on 16 top endpoints at the config gates' enables (the script's axi_scan_clk has no source latency, likely its own fault); func, fast: setup +129.6 ps, hold -59.0 ps (top), -10.1 ps top to tile on 141 endpoints, met inside and between tiles | r28, flat_timing.tcl on the r27 layouts, 0f243d1 |
+| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.8 / +37.6; tile to top +145.2 / +58.3; top to tile +193.4 / +33.9), the top's own -32.5 ps setup as in sign-off, hold +7.8 ps; func, fast: setup +80.9 ps, hold -8.4 ps top to tile (116 endpoints), -4.1 ps tile to top (14), -3.9 ps in the top (17), met inside (+6.4) and between tiles (+9.6); shift: hold -186.7 ps slow and -178.7 ps fast at the config gates' enables in the top (the script's axi_scan_clk has no source latency, likely its own fault) | r29, flat_timing.tcl on the r29 layouts, 07f1390 |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
@@ -99,9 +99,9 @@ Open at the top, each with its figure in `signoff/pending` or above:
 - the half-injection power ratio, 38.7% of the whole fabric measured
   instance by instance on r27 (r28), cause by domain not yet found, not
   yet measured on r29;
-- flat timing, not yet run on r29 (r28 on r27: hold -10.1 ps from the top
-  into the tiles at the fast corner, and shift-mode figures of a script
-  whose generated AXI scan clock lacks its source latency);
+- flat timing on r29: hold -8.4 ps from the top into the tiles at the
+  fast corner (116 endpoints, not examined), and the shift-mode figures
+  of a script whose generated AXI scan clock lacks its source latency;
 - the hand-off views of r29, `make signoff` end to end in one
   invocation, and release 1.0.
 
