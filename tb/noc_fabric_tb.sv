@@ -2302,6 +2302,7 @@ module noc_fabric_tb;
 
   localparam int PORT_NORTH   = 0;
   localparam int PORT_EAST    = 1;
+  localparam int PORT_SOUTH   = 2;
   localparam int PORT_WEST    = 3;
   localparam int PORT_LOCAL   = 4;
   localparam int COUNTERS     = 7;
@@ -2633,6 +2634,109 @@ module noc_fabric_tb;
   endtask
 
   // ==========================================================================
+  // test=counter_events, second part: clear of each counter
+  // ==========================================================================
+
+  // The south outputs, the west outputs of column 0 and the east outputs of
+  // column 3 face the die edge and carry no flit
+  function automatic logic has_link(int router, int port);
+    return !(port == PORT_SOUTH || (port == PORT_WEST && router % 4 == 0) || (port == PORT_EAST && router % 4 == 3));
+  endfunction
+
+  function automatic logic can_count(int router, int counter);
+    return counter >= COUNT_BYPASS || has_link(router, counter);
+  endfunction
+
+  // Packets between every pair of routers, on every VC, one to five flits long
+  task automatic send_all_pairs(inout int expected [ROUTERS][COUNTERS]);
+    int vc;
+    int length;
+    for (int source = 0; source < ROUTERS; source++) begin
+      for (int destination = 0; destination < ROUTERS; destination++) begin
+        vc     = (source + destination) % VCS;
+        length = 1 + (source + 2 * destination) % 5;
+        push(source, destination, vc, length);
+        repeat (length) begin
+          add_path(source, destination, vc, 1'b0, expected);
+        end
+      end
+    end
+    drain(2000, "packets between every pair");
+  endtask
+
+  task automatic compare_counters(int expected [ROUTERS][COUNTERS], string what);
+    int values [ROUTERS][COUNTERS];
+    read_all_counters(values, what);
+    for (int r = 0; r < ROUTERS; r++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (values[r][c] != expected[r][c]) begin
+          fail($sformatf("%s: router %0d %s reads %0d, %0d expected (interface 7.1)", what, r, counter_names[c],
+                         values[r][c], expected[r][c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_counter_clear();
+    int    zero [ROUTERS][COUNTERS];
+    int    expected [ROUTERS][COUNTERS];
+    int    given [ROUTERS];
+    int    counting;
+    string what;
+
+    power_on();
+    zero     = '{default: '{default: 0}};
+    expected = '{default: '{default: 0}};
+    given    = out_given;
+    wait_cycles(100);
+    check_counter_steps(zero, given, expected, "counters after reset");
+
+    // One flit from each router to itself on VC1, which sleeps at the
+    // EVER_ON reset value, so the bypass register catches it
+    for (int k = 0; k < ROUTERS; k++) begin
+      push(k, k, 1, 1);
+      add_path(k, k, 1, 1'b1, expected);
+    end
+    drain(100, "flits to the own router");
+    wait_cycles(100);
+
+    // Gating off on the idle fabric wakes every domain that may sleep
+    for (int r = 0; r < ROUTERS; r++) begin
+      expected[r][COUNT_WAKE] += $countones(~config_shadow[r][2] & 32'h01FF_FFFF);
+    end
+    config_set_all(0, 32'h0, "gating off");
+
+    // With every domain awake the traffic adds flits only
+    send_all_pairs(expected);
+
+    counting = 0;
+    for (int r = 0; r < ROUTERS; r++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (can_count(r, c)) begin
+          counting++;
+          if (expected[r][c] == 0) begin
+            fail($sformatf("the traffic leaves router %0d %s without an event", r, counter_names[c]));
+          end
+        end
+      end
+    end
+    check_counter_steps(zero, given, expected, "counts before the clears");
+
+    // Each clear in turn, with one strobe, followed by a read of all 56
+    for (int r = 0; r < ROUTERS; r++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        what = $sformatf("after the clear of router %0d %s", r, counter_names[c]);
+        axi_write(register_address(r, FLITS_NORTH + 12'(4 * c)), {$urandom}, 4'b0001 << (c % 4), OKAY, what);
+        expected[r][c] = 0;
+        compare_counters(expected, what);
+      end
+    end
+
+    $display("counter_clear: %0d counters counted and %0d at the die edge stayed at zero; %0d clears, each followed by a read of all %0d",
+             counting, ROUTERS * COUNTERS - counting, ROUTERS * COUNTERS, ROUTERS * COUNTERS);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2643,11 +2747,12 @@ module noc_fabric_tb;
       test_name = "uniform";
     end
     case (test_name)
-      "stream":   watchdog_cycles = 30000;
-      "uniform":  watchdog_cycles = 25000;
-      "workload": watchdog_cycles = 20000;
-      "latency":  watchdog_cycles = 25000;
-      default:    watchdog_cycles = 15000;
+      "stream":         watchdog_cycles = 30000;
+      "uniform":        watchdog_cycles = 25000;
+      "workload":       watchdog_cycles = 20000;
+      "latency":        watchdog_cycles = 25000;
+      "counter_events": watchdog_cycles = 55000;
+      default:          watchdog_cycles = 15000;
     endcase
     repeat (watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL %s: watchdog, still running after %0d cycles", test_name, watchdog_cycles);
@@ -2668,7 +2773,10 @@ module noc_fabric_tb;
       "idle":           run_idle();
       "half":           run_half();
       "workload":       run_workload();
-      "counter_events": run_counter_events();
+      "counter_events": begin
+        run_counter_events();
+        run_counter_clear();
+      end
       default:          fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(10);
