@@ -8,8 +8,9 @@ SHELL             = /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 NUM_CORES        ?= 4
-# The top's ECO routing stops after its fifth iteration (r21: 2 violations)
-ECO_DRT_END_ITERATION ?= 4
+# The top's ECO routing stops after its eighth iteration at the latest
+# (r29 took every wire off and reached 0 violations in its fifth)
+ECO_DRT_END_ITERATION ?= 7
 # The top's ECO routes only the nets that it changed (r27); r26 took every
 # wire off (ECO_REROUTE_ALL = 1). The first round after the capped first
 # routing must take every wire off: r29's left 12,115 violations after
@@ -130,12 +131,14 @@ $(addprefix report-,$(BLOCKS)): report-%:
 # clock_probe.tcl), one corner a session
 PROBE_DB ?= 5_1_grt.odb
 PROBE_SDC ?= 3_place.sdc
+PROBE_SPEF_DIR ?=
 
 .PHONY: probe-noc_fabric
 probe-noc_fabric:
 	for corner in slow fast; do \
 	    $(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_probe.tcl CORNERS=$$corner \
 	        PROBE_DB=$(PROBE_DB) PROBE_SDC=$(PROBE_SDC) PROBE_GRT=$(if $(filter 5_%,$(PROBE_DB)),1,0) \
+	        PROBE_SPEF_DIR=$(PROBE_SPEF_DIR) \
 	        RUN_LOG_NAME_STEM=probe_$$corner || exit 1; \
 	done
 
@@ -207,6 +210,10 @@ $(addprefix handoff-,$(BLOCKS)): handoff-%:
 # under 50 ps of setup slack; the hold session removes those of them that
 # the fast corner no longer needs before it repairs hold.
 ECO_DIR = build/eco
+# A strip may come up to 40 ps before its own tile's registers: port skew
+# allows 45 ps about the mean of the port registers, and strip 0's one
+# delay stage (57 ps) stood 18 ps above that before (r29).
+CLOCK_TRIM_EARLY_PS ?= 40
 eco_settings = ECO_PARASITICS_DIR=$(CURDIR)/$(ECO_DIR)/$(1)/parasitics \
                ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
                ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_HOLD_MAX_BUFFER_PERCENT=10 \
@@ -229,11 +236,13 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_trim \
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='clock_trim hold_list' ECO_ROUTE=0 \
+	    CLOCK_TRIM_EARLY_PS=$(CLOCK_TRIM_EARLY_PS) \
 	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/noc_fabric/hold_list.txt ECO_HOLD_LIST_SLACK=50 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_trim.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='unhold hold port_buffers' \
+	    ECO_HOLD_UNCERTAINTY_PINS='u_tile_*/clk' ECO_HOLD_UNCERTAINTY=20 \
 	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/noc_fabric/hold_list.txt ECO_UNHOLD_MARGIN=8 \
 	    ECO_PORT_BUFFERS='scan_out*' ECO_ROUTE=0 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_trim.odb \
@@ -255,6 +264,7 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_hold \
 	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS=hold ECO_ROUTE=0 \
+	    ECO_HOLD_UNCERTAINTY_PINS='u_tile_*/clk' ECO_HOLD_UNCERTAINTY=20 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_route \
@@ -402,6 +412,12 @@ test-measure:
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own measurements. It takes hours and runs outside CI.
+# The top's first ECO round takes every wire off, since the first routing
+# stops after one iteration. Its clock trim then rests on wires that the
+# round replaces, so a second round trims again on the final routing and
+# routes only what it changed, and a third repairs on that round's own
+# extraction. Routing every wire again after the last trim moved strip 0's
+# registers 80 ps late (r29, DR-42).
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-router_tile
@@ -410,6 +426,8 @@ signoff:
 	signoff run signoff/router_tile.toml
 	$(MAKE) finish-noc_fabric
 	$(MAKE) eco-noc_fabric ECO_REROUTE_ALL=1
+	$(MAKE) eco-noc_fabric ECO_REROUTE_ALL=0
+	$(MAKE) eco-repair-noc_fabric ECO_REROUTE_ALL=0
 	signoff run signoff/noc_fabric.toml
 	$(MAKE) -k measure
 

@@ -8,7 +8,13 @@
 # none would come more than CLOCK_TRIM_EARLY_PS before its target. A
 # strip's registers aim at their own tile's registers (pin arrival plus
 # the tile's insertion delay), the rest at the tiles' mean. Chains that
-# reach a tile pin, the trunk and the root chain stay.
+# reach a tile pin, the trunk and the root chain stay. A chain also keeps
+# its stages while any of its registers would be left with negative setup
+# slack at its data pins (less CLOCK_TRIM_SETUP_MARGIN_PS), counting back
+# the hold buffers on those paths, since an earlier clock takes its cut
+# from each path that it captures (r29: the
+# step registers of routers 4 to 7 lost a stage aimed at the tiles' mean,
+# and their data from the strips' event registers missed by 33 ps).
 
 # A stage is taken out in the database (remove_buffer), and its input net
 # loses its wire for the incremental global route. The resizer's
@@ -60,6 +66,29 @@ proc clock_trim::stage_arrival {stage pin_name} {
         utl::error FLW 965 "No timing pin [$stage getName]/$pin_name."
     }
     return [arrival $pin]
+}
+
+# Slow-corner delay of the hold buffers on the worst setup path into a pin.
+# An earlier capture clock needs that much less hold delay, and the round's
+# unhold step takes out what the fast corner no longer needs, so this much
+# setup comes back.
+proc clock_trim::hold_credit {pin} {
+    set credit 0.0
+    foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        foreach point [[$path_end path] pins] {
+            set instance [$point instance]
+            if {$instance eq "NULL" || $instance eq ""} continue
+            if {![regexp {(^|/)hold\d+$} [get_full_name $instance]] || [get_property $point direction] ne "output"} continue
+            set delay 0.0
+            foreach edge [get_timing_edges -from [get_pins -of_objects $instance -filter "direction == input"] -to $point] {
+                foreach property {delay_max_rise delay_max_fall} {
+                    set delay [expr {max($delay, [get_property $edge $property])}]
+                }
+            }
+            set credit [expr {$credit + $delay}]
+        }
+    }
+    return $credit
 }
 
 proc clock_trim::is_chain_stage {inst} {
@@ -115,6 +144,7 @@ proc clock_trim::run {} {
     variable target
     variable tile_target
     variable register_arrival
+    variable register_slack
     set block [ord::get_db_block]
     set corner $::env(CORNERS)
     if {[llength $corner] != 1} {
@@ -126,12 +156,29 @@ proc clock_trim::run {} {
 
     # Register clock pins and their arrivals, by database pin
     variable register_arrival [dict create]
+    # and the worst setup (and recovery) slack at each register's other
+    # inputs, in ps
+    variable register_slack [dict create]
+    set margin [expr {[info exists ::env(CLOCK_TRIM_SETUP_MARGIN_PS)] ? $::env(CLOCK_TRIM_SETUP_MARGIN_PS) : 0.0}]
+    # Only paths this tight can stop a trim, so only they are traced
+    set credit_below 200.0
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {$clock ne "core_clk"} continue
         dict for {pin corners} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq ""} continue
             dict set register_arrival $iterm [sta::time_sta_ui [dict get $corners $corner]]
+            foreach data [get_pins -of_objects [$pin instance]] {
+                if {$data eq $pin || [get_property $data direction] ne "input"} continue
+                set slack [get_property $data slack_max]
+                if {$slack eq "INF" || $slack eq ""} continue
+                if {$slack < $credit_below} {
+                    set slack [expr {$slack + [hold_credit $data]}]
+                }
+                if {![dict exists $register_slack $iterm] || $slack < [dict get $register_slack $iterm]} {
+                    dict set register_slack $iterm $slack
+                }
+            }
         }
     }
 
@@ -214,12 +261,25 @@ proc clock_trim::run {} {
         if {[llength $offsets] == 0} continue
         set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
         set earliest [tcl::mathfunc::min {*}$offsets]
+        # Setup slack left to give: the least, over the registers, of their
+        # slack less what outer chains already took, less the margin
+        set room 1e9
+        foreach iterm $registers {
+            if {![dict exists $register_slack $iterm]} continue
+            set taken [expr {[dict exists $removed_below $iterm] ? [dict get $removed_below $iterm] : 0.0}]
+            set room [expr {min($room, [dict get $register_slack $iterm] - $taken - $margin)}]
+        }
         set cut 0.0
         set gone {}
         foreach stage [lreverse $chain] {
             if {![dict exists $stage_delay $stage]} break
             set delay [dict get $stage_delay $stage]
             if {$mean - $cut < $delay / 2.0 || $earliest - $cut - $delay < -$early} break
+            if {$cut + $delay > $room} {
+                puts [format "clock trim: %s keeps its stages from %d on, with %.1f ps of setup slack to give" \
+                    [[lindex $chain 0] getName] [llength $gone] [expr {$room + $margin}]]
+                break
+            }
             set cut [expr {$cut + $delay}]
             lappend gone $stage
         }

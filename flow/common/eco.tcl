@@ -72,6 +72,21 @@ if {[info exists ::env(ECO_PORT_DRIVER)] && $::env(ECO_PORT_DRIVER) ne ""} {
     set_load $::env(ECO_PORT_LOAD) [all_outputs]
 }
 
+# Paths into the pins of ECO_HOLD_UNCERTAINTY_PINS are repaired against a
+# hold uncertainty of ECO_HOLD_UNCERTAINTY (ps) in place of the clock's.
+# A tile's timing model folds its clock tree into its hold checks, which
+# the top's derates leave out, so flat timing read top-to-tile hold about
+# 11 ps worse than the top did (r29: -8.4 ps at the fast corner into the
+# display stages of the first tile column).
+if {[info exists ::env(ECO_HOLD_UNCERTAINTY_PINS)] && $::env(ECO_HOLD_UNCERTAINTY_PINS) ne ""} {
+    set uncertainty_pins [get_pins $::env(ECO_HOLD_UNCERTAINTY_PINS)]
+    if {![llength $uncertainty_pins]} {
+        utl::error FLW 990 "No pin matches ECO_HOLD_UNCERTAINTY_PINS '$::env(ECO_HOLD_UNCERTAINTY_PINS)'."
+    }
+    set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) $uncertainty_pins
+    utl::info FLW 991 "Hold uncertainty $::env(ECO_HOLD_UNCERTAINTY) ps at [llength $uncertainty_pins] macro clock pins."
+}
+
 # Sign-off's extraction names its corners after the libraries
 set spef_names {slow SS typical TT fast FF}
 foreach corner $::env(CORNERS) {
@@ -333,33 +348,42 @@ if {$::env(ECO_ROUTE)} {
         lappend drt_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
     }
     # DRT-1231 names a pin without an access point, on a net that the round
-    # did not touch: its wires come off too, and routing starts again
+    # did not touch: the wires of every net so named come off too, and
+    # routing starts again
     set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
     for {set attempt 1} {[catch {detailed_route {*}$drt_args} message]} {incr attempt} {
         flush stdout
         set pins {}
         if {[file exists $log_file]} {
             set channel [open $log_file]
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+            foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+                lappend pins $pin
+            }
             close $channel
         }
         if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
             error $message
         }
-        set pin [lindex $pins end]
-        set split [string last / $pin]
-        set instance [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set iterm NULL
-        if {$instance ne "NULL"} {
-            set iterm [$instance findITerm [string range $pin [expr {$split + 1}] end]]
+        set cleared 0
+        foreach pin [lsort -unique $pins] {
+            set split [string last / $pin]
+            set instance [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set iterm NULL
+            if {$instance ne "NULL"} {
+                set iterm [$instance findITerm [string range $pin [expr {$split + 1}] end]]
+            }
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+                error "$message: no net on $pin"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                utl::warn FLW 978 "Routing again without the wires of [$net getName], at $pin (DRT-1231)."
+                incr cleared
+            }
         }
-        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-            error "$message: no net on $pin"
+        if {$cleared == 0} {
+            error "$message: the nets at the pins without access points have no wires left"
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        utl::warn FLW 978 "Routing again without the wires of [$net getName], at $pin (DRT-1231)."
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
