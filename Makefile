@@ -255,6 +255,12 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 
+# The fast session's steps: hold, after clock_vt where a strip's branch
+# stays late (ECO_CLOCK_VT_ROOTS names its feed buffer)
+ECO_REPAIR_FAST_STEPS ?= hold
+ECO_CLOCK_VT_ROOTS    ?=
+ECO_CLOCK_VT_CELLS    ?=
+
 # A second round on the routed top with its own fresh extraction: hold at
 # the fast corner, then slew, setup and slow-corner hold, and routing of
 # what changed. The first round's hold session times nets that its clock
@@ -263,7 +269,8 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_hold \
-	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS=hold ECO_ROUTE=0 \
+	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='$(ECO_REPAIR_FAST_STEPS)' ECO_ROUTE=0 \
+	    ECO_CLOCK_VT_ROOTS='$(ECO_CLOCK_VT_ROOTS)' ECO_CLOCK_VT_CELLS='$(ECO_CLOCK_VT_CELLS)' \
 	    ECO_HOLD_UNCERTAINTY_PINS='u_tile_*/clk' ECO_HOLD_UNCERTAINTY=20 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb
@@ -271,6 +278,21 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup hold' ECO_ROUTE=1 \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb \
+	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
+	$(call orfs,noc_fabric) do-6_report do-gds
+
+# Clock cells of the branches that ECO_CLOCK_VT_ROOTS names, and the cells
+# of ECO_CLOCK_VT_CELLS, swapped to their SLVT twins on the routed top, with
+# no new wire (r30: strips 4 and 0 stood up to 54 ps after the port
+# registers' mean, behind feeds that detour round their tiles)
+.PHONY: eco-clock-vt-noc_fabric
+eco-clock-vt-noc_fabric: eco-parasitics-noc_fabric
+	cp $(call results,noc_fabric)/6_final.odb $(call results,noc_fabric)/6_eco_input.odb
+	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_clock_vt \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS=clock_vt ECO_ROUTE=1 \
+	    ECO_CLOCK_VT_ROOTS='$(ECO_CLOCK_VT_ROOTS)' ECO_CLOCK_VT_CELLS='$(ECO_CLOCK_VT_CELLS)' \
+	    ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 

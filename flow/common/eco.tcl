@@ -19,6 +19,10 @@
 #                 slack is under ECO_HOLD_LIST_SLACK (ps)
 #   reconnect     move the pins of ECO_RECONNECT (instance, pin, net, in
 #                 threes) to the nets named, a functional repair
+#   clock_vt      swap the clock buffers, inverters and clock gates below each
+#                 driver of ECO_CLOCK_VT_ROOTS (and the drivers themselves),
+#                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins,
+#                 which share the footprint and need no new wire
 #   unhold        remove each hold buffer of ECO_HOLD_LIST whose paths keep
 #                 ECO_UNHOLD_MARGIN (ps) of hold slack without it (CORNERS =
 #                 fast alone); the hold step then adds back what is needed
@@ -38,7 +42,7 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -105,6 +109,29 @@ proc hold_buffers {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
             lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The clock cells below a net, down to the registers
+proc clock_cells_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match ICG* $master] && $pin eq "CLK"} {
+            set output [$inst findITerm GCLK]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set output [$inst findITerm Y]
+        } else {
+            continue
+        }
+        lappend found $inst
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[clock_cells_below [$output getNet]]
         }
     }
     return $found
@@ -198,6 +225,39 @@ foreach step $::env(ECO_STEPS) {
         clock_trim {
             clock_trim::run
         }
+        clock_vt {
+            set cells {}
+            foreach root $::env(ECO_CLOCK_VT_ROOTS) {
+                set driver [$block findInst $root]
+                if {$driver eq "NULL"} {
+                    utl::error FLW 992 "ECO_CLOCK_VT_ROOTS names $root, which is not in the design."
+                }
+                lappend cells $driver {*}[clock_cells_below [[$driver findITerm Y] getNet]]
+            }
+            # ECO_CLOCK_VT_CELLS names cells swapped alone
+            if {[info exists ::env(ECO_CLOCK_VT_CELLS)]} {
+                foreach name $::env(ECO_CLOCK_VT_CELLS) {
+                    set inst [$block findInst $name]
+                    if {$inst eq "NULL"} {
+                        utl::error FLW 995 "ECO_CLOCK_VT_CELLS names $name, which is not in the design."
+                    }
+                    lappend cells $inst
+                }
+            }
+            set swapped 0
+            foreach inst $cells {
+                set name [[$inst getMaster] getName]
+                set twin [regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL}]
+                if {$twin eq $name} continue
+                set master [[ord::get_db] findMaster $twin]
+                if {$master eq "NULL"} {
+                    utl::error FLW 993 "No SLVT twin $twin of [$inst getName]."
+                }
+                $inst swapMaster $master
+                incr swapped
+            }
+            utl::info FLW 994 "ECO swaps $swapped clock cells to SLVT."
+        }
         reconnect {
             set words [regexp -all -inline {\S+} $::env(ECO_RECONNECT)]
             if {[llength $words] == 0 || [llength $words] % 3} {
@@ -264,12 +324,16 @@ foreach step $::env(ECO_STEPS) {
     eco_slacks $step
 }
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization. A cell swapped to a twin
+# of another threshold voltage keeps its footprint, pins and wires.
+proc vt_free {location master} {
+    return [list $location [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]]
+}
 set changed {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
-    set now [list [$instance getLocation] [[$instance getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$instance isPlaced]} {
+    set now [vt_free [$instance getLocation] [[$instance getMaster] getName]]
+    if {[dict exists $before $name] && [vt_free {*}[dict get $before $name]] eq $now && [$instance isPlaced]} {
         if {[$instance getPlacementStatus] ne "FIRM"} {
             $instance setPlacementStatus LOCKED
         }
