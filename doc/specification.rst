@@ -628,3 +628,44 @@ buffers take 193 um2 and the clock tree 324 um2. Before the chains
 were stitched along the leaves and the functional inputs were given a
 25 ps minimum delay, the tile needed 10,223 hold buffers and 5,610 um2
 (run r12).
+
+4.5 Power
+---------
+
+Power is judged on three workloads of the fabric bench: full load (uniform
+random traffic that saturates every local port, with the display bus
+streaming), idle, and two local ports (loc2 and loc5) at half injection
+with the display bus idle. Each tile instance is replayed on the routed
+tile's netlist from its own pins in the fabric's run, and the top's own
+cells come from the sign-off power runs of the same bench on the routed
+top, at the typical corner over each workload's window.
+
+The workloads run in the low-power configuration that software writes
+after reset: IDLE_CYCLES 0, so that a domain sleeps after one idle cycle,
+and EVER_ON 0, so that the local VC0 and VC2 may sleep too. The reset
+values (IDLE_CYCLES 4, EVER_ON 0x0005_0000) keep every VC domain of a port
+open for four cycles after its last flit, each clocking its free slot, and
+the two local VCs always open. At half injection that costs the tiles
+7.7 mW, and the half-injection ratio is then above its limit.
+
+The measured power is given below.
+
+=================== ========== ========== ========== ========== ========== ===========
+Workload            Total      Internal   Switching  Leakage    Of full    Window
+                    (mW)       (mW)       (mW)       (mW)       load       (ns)
+=================== ========== ========== ========== ========== ========== ===========
+Full load, fabric   106.63     68.82      37.10      0.70       --         379.5-2554.7
+Idle, fabric        10.94      7.05       3.07       0.82       10.3%      406.8-2224.3
+Half, fabric        33.85      22.74      10.32      0.79       31.7%      288.6-2205.7
+Full load, tile     12.95      8.28       4.60       0.08       --         379.5-2554.7
+Idle, tile          1.09       0.71       0.28       0.09       8.4%       406.8-2224.3
+Half, tile          4.92       3.30       1.53       0.09       38.3%      288.6-2205.7
+=================== ========== ========== ========== ========== ========== ===========
+
+The fabric rows hold the top's own cells (14.97, 2.26 and 5.13 mW) and the
+eight tiles. The tile rows are the busiest tile of each workload (u_tile_r0_c2
+at full load, u_tile_r1_c1, which injects, at half injection), and the limits
+of 15% and 35% apply to the fabric. These figures are from run r30
+(instance_power.py, commit cb3d85e). At the reset values the same method
+gave 41.29 mW at half injection and 15.35 mW idle, against 106.80 mW at full
+load (38.7% and 14.4%).

@@ -2077,6 +2077,13 @@ module noc_fabric_tb;
     end
   endtask
 
+  // Power workloads run in the low-power configuration that software
+  // writes after reset: every domain may sleep, after one idle cycle
+  task automatic low_power_configuration();
+    config_set_all(1, 32'h0, "IDLE_CYCLES 0 for the power workloads");
+    config_set_all(2, 32'h0, "EVER_ON 0 for the power workloads");
+  endtask
+
   // ==========================================================================
   // test=idle
   // ==========================================================================
@@ -2099,6 +2106,7 @@ module noc_fabric_tb;
     int activity;
 
     power_on();
+    low_power_configuration();
     wait_cycles(100);
     read_activity(at_start);
     wait_cycles(20);
@@ -2228,6 +2236,7 @@ module noc_fabric_tb;
     real rate;
 
     power_on();
+    low_power_configuration();
     for (int k = 0; k < ROUTERS; k++) begin
       set_receive(k, 8, 4'b1111, 256);
     end
@@ -2263,6 +2272,7 @@ module noc_fabric_tb;
     real rate;
 
     power_on();
+    low_power_configuration();
     for (int k = 0; k < ROUTERS; k++) begin
       set_receive(k, 8, 4'b1111, 256);
       set_traffic(k, TRAFFIC_LIST, 256, 4'b1111, 8'hFF, 5);
