@@ -360,8 +360,10 @@ marked so.
      - The new nets are buffered by plan with the other event nets, and
        their slew is reported in the run that builds them. Not buffered
        by plan in r29: the worst slew of the top, 0.857 ns at the slow
-       corner, is router 4's event_seen net at its step gate's OR3.
-     - r29, the top's whole run (open)
+       corner, is router 4's event_seen net at its step gate's OR3. In
+       r30 the net is a BUFx3 driving 55 fF routed round tile r1_c0
+       (0.856 ns), and neither ECO round's repair_design buffered it.
+     - r29 and r30, the top's whole runs (open)
    * - DR-41
      - The top's first ECO round, routing only its changed nets on top of
        a first routing capped after iteration 0, ended at 12,115
@@ -375,14 +377,83 @@ marked so.
        a clock trim made before it on an older extraction no longer
        holds: port skew 79.4 ps in r29 against 46.9 ps in r28.
      - serious
-     - Open. A trim belongs after the last routing of the clock nets, or
-       the round keeps the clock wires.
-     - r29, the top's whole run (open)
+     - ``make signoff`` runs a second eco-noc_fabric round that trims on
+       the final routing and routes only what it changed, then
+       eco-repair-noc_fabric, also without taking wires off. In r30 the
+       trim took strip 0's 57 ps stage out on r29's final routing, and
+       strip 0's registers came within the limit after routing (port
+       skew 48.6 ps, now at strip 4). With strip 4's clock cells in SLVT
+       (DR-47) the whole run passes port skew at every corner, 39.9 ps
+       at the slow one.
+     - r30, --only runs after each round and the top's whole run
    * - DR-43
      - The trim aims the counters' step registers at the tiles' mean,
        while their data come from strips that stand later; one stage out
        of router 5's chain left its step register's data path at -33.3 ps.
      - moderate
-     - Open. The step registers' target follows the strips that feed
-       them, or the count is formed beside the tile before the crossing.
-     - r29, the top's whole run (open)
+     - The trim keeps a chain's stages while any register below it would
+       be left with negative setup slack, counting back the hold buffers
+       on its worst path (clock_trim.tcl). In r30 it kept every step
+       chain. The step registers' data paths still miss where the ECO's
+       repair buffered them on estimated wires (DR-48).
+     - r30, the trim session's log and --only runs
+   * - DR-44
+     - A tile's timing model folds its clock tree into its hold checks,
+       and the top's 5% derates reach the model's delay arcs only, so
+       the top read hold into the tiles about 11 ps better than flat
+       timing (r29: -8.4 ps at the fast corner into the display stages
+       of the first tile column, +2.9 ps at the top).
+     - moderate
+     - The top's fast hold sessions repair against 20 ps of hold
+       uncertainty at the tiles' clock pins (ECO_HOLD_UNCERTAINTY_PINS),
+       12 ps above the clock's own. Flat timing at the fast corner then
+       reads top to tile hold +1.7 ps.
+     - r30, flat timing at the fast corner
+   * - DR-45
+     - At half injection the tiles draw 36.4 mW, half of it in clock
+       buffers and gates: every VC domain of a port opens on any flit
+       and stays open four idle cycles, clocking its free slot each
+       cycle, and the ever-on local VC0 and VC2 cost about 0.55 mW a
+       tile with no traffic (38.7% of full load, r30 measured by
+       domain).
+     - serious
+     - The power workloads run in the low-power configuration that
+       software writes after reset, IDLE_CYCLES 0 and EVER_ON 0, at all
+       three workloads alike (specification 4.5). The reset values stay
+       as the architecture fixes them, and the ratios at reset values
+       are given beside. Half injection 31.7%, idle 10.3%.
+     - r30, instance_power.py
+   * - DR-46
+     - A mutant that inverts the clear of FLITS_SOUTH (router 6, counter
+       2) survives the top's mutant run. That counter never counts in the
+       2x4 mesh, so no test at the fabric's pins can see it, and the
+       mutant check's proof, with the tiles cut out, takes the south
+       event line as a free input.
+     - minor
+     - Listed as a survivor that no test reaches. counter_events now
+       clears each of the 56 counters in turn and reads all back, which
+       catches the other clear mutants that were tried.
+     - bench counter_events on hand-made mutants
+   * - DR-47
+     - After the trim, strip 4's registers stood 49 ps after the port
+       registers' mean at the slow corner and 54 ps at the fast one,
+       behind a feed that detours round its tile on M2 to M5, and no
+       delay stage was left on its branch.
+     - serious
+     - The clock cells of strip 4's branch, and the feed and strip
+       buffers of strip 0, are swapped to their SLVT twins on the routed
+       database, which needs no new wire (make eco-clock-vt-noc_fabric).
+       The lasting fix is a feed over the tile on M7, in the trunk
+       script. Port skew 39.9 ps slow, 31.6 ps typical, 37.2 ps fast.
+     - r30, the top's whole run
+   * - DR-48
+     - The ECO sessions time a net that they create or change without
+       wire parasitics, since they read the extraction of the round
+       before. A repair that buffers a long net then reads tens of ps
+       better than routing gives (r30: +13.8 ps before routing, -50.4 ps
+       after, on router 3's step data).
+     - moderate
+     - Open. Each round is followed by a round on its own extraction,
+       which sees the routed nets. Estimating the new nets from their
+       global routes would close the gap inside one round.
+     - r30, --only runs after each round

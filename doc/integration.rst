@@ -46,11 +46,10 @@ k = 4 to 7  u_tile_r1_c{k-4}  k-4    1   MX          north
 The top routes its signals on M2 to M7, and M8 and M9 carry the power mesh.
 The tiles route on M1 to M6 and have their supply pins on M6.
 
-The design is not signed off. The tile passed its whole sign-off run in r22.
-The current top (r24) was built against the r22 tile and routed once without
-its ECO, and was judged on power, static drop, slack, clocks and slew only.
-Figures from r24 are therefore preliminary, and section 8 lists what is
-still open.
+The design is not signed off. The tile passes its whole sign-off run (r29,
+rebuilt from the committed flow). The top of r30 passes every check of its
+whole run but slack and slew: setup misses by 34.2 ps, hold by 5.6 ps at
+the fast corner and slew on 8 pins. Section 8 lists what is still open.
 
 2 Pin map
 =========
@@ -213,36 +212,32 @@ gate. The scan clocks use the same trees as the functional clocks.
 -------------------
 
 The tile's insertion delay, from its clock pin to the mean of its registers,
-is taken from the hand-off views of the routed tile of r22.
+is taken from the hand-off views of the routed tile of r29.
 
 ============== ========= ========= =========
 Figure         Slow      Typical   Fast
 ============== ========= ========= =========
-Tile insertion 291.6 ps  214.4 ps  170.7 ps
+Tile insertion 291.6 ps  214.4 ps  170.8 ps
 ============== ========= ========= =========
 
-The arrivals at the top's clock pins, counted from ``clk`` at the slow
-corner, are given below in ps. The tree figures are on estimated wires after
-the clock balance of r24, and the global-routing figures use the global
-router's parasitics on the same build. The figures of the routed layout, and
-those of the typical and fast corners, are not yet measured. The final
-figures come from the whole sign-off run (``make signoff``) named in the
-README.
+The arrivals at the clock pins of the routed top of r30 are given below in
+ps, counted from ``clk`` with sign-off's extraction. The tile registers'
+mean is the tile pins' mean plus the tile's insertion delay, and the AXI
+registers' mean is sign-off's, behind the AXI clock gate.
 
-=========================== ================= ================= ===============
-Clock pins                  Tree, r24         Global routing,   Routed layout
-                                              r24
-=========================== ================= ================= ===============
-Tile clock pins, mean       322.7             338.1             to be measured
-Tile registers, mean        --                629.7             to be measured
-Top registers               586.8 to 674.4,   614.8 to 742.1,   to be measured
-                            mean 609.1        mean 652.0
-AXI registers               --                --                to be measured
-Typical and fast corners    --                --                to be measured
-=========================== ================= ================= ===============
+=========================== ===================== =====================
+Clock pins                  Slow                  Fast
+=========================== ===================== =====================
+Tile clock pins, mean       276.4                 183.2
+Tile registers, mean        568.0                 354.0
+Top's core registers        519.9 to 601.2,       320.0 to 393.1,
+                            mean 561.5            mean 353.8
+Port registers (sign-off)   mean 561.5, within    mean 353.8, within
+                            39.9 of it            37.2 of it
+AXI registers (sign-off)    mean 648.7            mean 388.2
+=========================== ===================== =====================
 
-At global routing the top's registers stood 22.3 ps late against the tiles'
-registers (r24). The port budgets of section 5 count from the clock edge at
+The port budgets of section 5 count from the clock edge at
 the top's register nearest the mean arrival of its clock, not from ``clk``.
 An agent clocked from the same source must see its clock edge at that time,
 and any offset against it comes out of the agent's share of the budget.
@@ -493,10 +488,12 @@ points, because they overhang the ends of their M9 straps.
 6.3 Power by workload
 ---------------------
 
-The power of each workload is given below. The full load is uniform random
-traffic that saturates every local port, with the display bus streaming.
-The top's figures are from r24, which had no ECO, so the final figures will
-come from the top's whole sign-off run.
+The power of each workload is given below, at the typical corner over the
+bench's window. The full load is uniform random traffic that saturates
+every local port, with the display bus streaming. The workloads run with
+IDLE_CYCLES 0 and EVER_ON 0, written after reset (design specification
+4.5). Each tile instance is replayed on the routed tile from its own pins in
+the fabric's run, and the top's own cells are measured on the routed top.
 
 .. list-table:: Power
    :header-rows: 1
@@ -509,39 +506,34 @@ come from the top's whole sign-off run.
      - Run
    * - Full load
      - Top with its tiles
-     - 119.8 mW (typical corner)
+     - 106.63 mW
      - --
-     - r24
-   * - Full load
-     - Tile
-     - 12.97 mW
-     - --
-     - r22
+     - r30
    * - Idle
      - Top with its tiles
-     - 15.06 mW
-     - 12.6% (limit 15%)
-     - r24 with the r22 tile
-   * - Idle
-     - Tile
-     - 1.64 mW
-     - 12.6% (limit 15%)
-     - r22
+     - 10.94 mW
+     - 10.3% (limit 15%)
+     - r30
    * - Two local ports at half injection, display bus idle
-     - Top with its tiles, estimate
-     - 47.96 mW
-     - 40.0% (limit 35%)
-     - r24 with the r22 tile
-   * - Two local ports at half injection, display bus idle
-     - Top's own cells
+     - Top with its tiles
+     - 33.85 mW
+     - 31.7% (limit 35%)
+     - r30
+   * - Full load
+     - Busiest tile
+     - 12.95 mW
      - --
-     - 30.0%
-     - r24 with the r22 tile
+     - r30
+   * - Two local ports at half injection, display bus idle
+     - Tile that injects
+     - 4.92 mW
+     - 38.3% of its full load
+     - r30
 
-The half-injection figure is an estimate that counts each of the eight tiles
-at the power of a tile injecting at half load (5.39 mW, 41.6% of its full
-load), where the workload loads two local ports and six tiles only forward.
-The whole sign-off run of r21 read 118.8 mW at full load.
+At the reset values of IDLE_CYCLES and EVER_ON the half-injection workload
+draws 41.29 mW, 38.7% of full load, so software must write both registers
+after reset to reach the figures above. The sign-off power check, which
+counts each tile at its own run's 12.97 mW, reads 118.72 mW at full load.
 
 6.4 Static drop
 ---------------
@@ -553,9 +545,9 @@ drop is given below.
 ============================ ============ ======= ======= ======= =====================
 Level                        Load         VDD     VSS     Limit   Run
 ============================ ============ ======= ======= ======= =====================
-Tile                         Full load    0.31%   0.33%   0.5%    r22
-Top with its tiles           Full load    1.19%   1.04%   1.9%    r24
-Top with its tiles           1.25 times   1.88%   1.72%   3%      r24 with the r22 tile
+Tile                         Full load    0.31%   0.33%   0.5%    r29
+Top with its tiles           Full load    1.19%   1.04%   1.9%    r30
+Top with its tiles           1.25 times   1.88%   1.72%   3%      r30 with the r29 tile
 ============================ ============ ======= ======= ======= =====================
 
 The worst drop lies in the tiles of the east column, which have bumps on one
@@ -623,64 +615,28 @@ The items below are open at the top. Each figure names the run that gave it.
      - Figure
      - Run
    * - Setup
-     - -70.2 ps (func, slow) on 22 endpoints from ``loc4_in_flit`` into the
-       route registers of ``u_local_r1_c0``, after the ECO's hold repair at
-       the fast corner alone buffered the local inputs. Output setup
-       -16.7 ps from ``u_display_r0.east_link_up`` to ``disp0_out_valid``.
-     - r21
-   * - Setup, before the ECO
-     - -109.1 ps on 24 endpoints at the sideband event gates
-       (``u_tile_r0_c3/event_flit[2]`` to the enable of the event gate of
-       router 3)
-     - r24
-   * - Hold and removal, before the ECO
-     - Hold -46.5 ps on 263 endpoints at the fast corner, in the counters'
-       scan paths. Removal -23.2 ps at ``core_rst_root_n``.
-     - r24
-   * - Port skew
-     - Port registers up to 61.7 ps from the mean arrival at the slow
-       corner (190 of 1,484 beyond 45.5 ps), 51.4 ps typical and 47.8 ps
-       fast, with the local retiming late against the tiles
-     - r21
-   * - Port skew, before the ECO
-     - 60.8 ps slow (165 of 1,484 beyond 45.5 ps), 50.9 ps typical and
-       48.4 ps fast, with the local retiming both early and late
-     - r24
-   * - Clock slew
-     - 80.1 ps at 10 reset-stage registers at the typical corner (r21).
-       209.8 ps at ``core_rst_root_n`` before the ECO (r24).
-     - r21, r24
+     - -34.2 ps (func, slow) on 33 endpoints, from the AXI read address
+       into the counters' read_value register and from the strips'
+       event registers into the counters' step registers. Output setup
+       -19.8 ps from ``u_display_r1.east_link_up`` to ``disp0_link_up``.
+     - r30
+   * - Hold
+     - -5.6 ps at the fast corner on 78 endpoints from ``loc7_in_flit``
+       into the route registers of ``u_local_r1_c3``
+     - r30
    * - Slew
-     - Up to 0.709 ns on 5 pins at the slow corner and 14 at the fast, on
-       long nets that the ECO's repair did not see (r21). Before the ECO,
-       501 pins over at the slow corner, worst 1.338 ns at
-       ``load_slew8290/A`` (r24).
-     - r21, r24
-   * - DRC
-     - M4.S.2 (4) and V4.S.1-2-3 (3), all inside the copies of the r17
-       tile. The top's own wiring has none.
-     - r21
-   * - Levels
-     - The top of r21 merges the GDS of the r17 tile, whose run ended in
-       FAIL and predates the change of design specification 4.4. The top's
-       next build merges the r22 tile.
-     - r21
-   * - Static drop
-     - Passes at 1.19% (VDD) at full load and 1.88% at 1.25 times full
-       load, but only in a partial sign-off run
-     - r24
-   * - Half-injection power
-     - 40.0% of full load (47.96 of 119.77 mW) against 35%, by the estimate
-       of section 6.3. The top's own cells are at 30.0%.
-     - r24 with the r22 tile
+     - 8 pins over at the slow corner, worst 0.856 ns at router 4's
+       event_seen net into the counters' step gate
+     - r30
    * - Flat timing
-     - At the slow corner, setup -360.7 ps from the top to a tile (scan
-       ports) and hold -86.9 ps from a tile to the top. At the fast corner,
-       hold -83.6 ps in the top and -9.3 ps from tile to tile on 54
-       endpoints. Inside a tile +0.3 ps setup and +3.2 ps hold. Not yet run
-       on r22 and r24, and ``disp{r}_out`` not yet timed flat.
-     - r17 and r19
-   * - Whole run of the top
-     - The ECO of r24 and its whole sign-off run are still to come, so
-       routing, DRC and LVS are not yet judged on r24.
-     - r24
+     - Every path through a tile is met at the slow and fast corners in
+       func mode (top to tile hold +1.7 ps at the fast corner). The top's
+       own misses read as in sign-off (setup -34.2 ps, hold -3.3 ps at the
+       local inputs). In shift mode the flat script reads -143.7 ps of
+       hold at the configuration gates, since its session starts the
+       generated AXI scan clock at its gate with no source latency.
+     - r30
+   * - Release
+     - ``make signoff`` from a clean checkout in one invocation, the top's
+       hand-off views and release 1.0 are still to come.
+     - --

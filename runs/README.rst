@@ -311,3 +311,13 @@ marks a figure the run did not reach.
      - 0
      - 0 (top); 0 tile
      - 4,396 hold buffers at the top's hold stage, 6,229 in the final top; tile SIGNOFF PASS
+   * - r30
+     - 9ba129a to cb3d85e
+     - top
+     - three more ECO rounds on the r29 top without taking wires off (a trim guarded by setup slack on the final routing, two repair rounds), strips 4 and 0's clock cells swapped to SLVT; power workloads in the low-power configuration; whole run of the top
+     - -34.2 (sign-off, func, top)
+     - --
+     - -5.6 (sign-off, top, fast)
+     - 0
+     - 0 (top)
+     - port skew 39.9 ps slow (limit 45.5, r29 79.4); half injection 31.7% of full load measured by instance (r29's method at reset values 38.7%)

@@ -11,22 +11,22 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r29.png" width="480" alt="noc_fabric after its ECO rounds, r29">
+<img src="runs/pictures/noc_fabric_r30.png" width="480" alt="noc_fabric after its ECO rounds, r30">
 
 The design is **not signed off**. The tile passes its whole `signoff run`
 (r29, rebuilt on an empty build folder from the committed flow: setup
 +10.34 ps, hold +6.36 ps, as in r22 and r27). The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
-has acted (specification 4.4) and, in r29, register the OR of each
-router's events beside its tile and the OR of the counters' steps, so that
-each counters' step gate opens on three registered bits (specification
-3.5, DR-36 to DR-39). The top (r29) was rebuilt with that change and put
-through two ECO rounds. Its whole run passes equivalence, the rtl check,
-all 24 gate-level runs, routing, DRC, LVS, levels, power and IR, and
-misses setup by 33.3 ps (19 endpoints, the step register's data path of
-router 5's counters), hold by 1.9 ps at router 7's inputs (5 endpoints),
-port skew by 33.9 ps (79.4 against 45.5 ps, strip 0 late after the
-second round's routing) and slew on 13 pins.
+has acted (specification 4.4) and register the OR of each router's
+events beside its tile (specification 3.5, DR-36 to DR-39). The top
+(r30) is r29's layout after three more ECO rounds that route only what
+they change. Its whole run passes port skew at every corner (39.9 ps
+against 45.5), equivalence, the rtl check, all 24 gate-level runs,
+routing, DRC, LVS, levels, power and IR, and misses setup by 34.2 ps (33
+endpoints), output setup by 19.8 ps at the display link status, hold by
+5.6 ps at router 7's local inputs (78 endpoints) and slew on 8 pins. Half
+injection is 31.7% of full load, measured tile by tile in the low-power
+configuration that the power workloads use (specification 4.5).
 
 ## Targets and results
 
@@ -38,37 +38,38 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.34 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r29, signoff run on bc4758c (r22 and r27 gave the same to 0.02 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r29, signoff run on bc4758c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
-| Flat timing through the tiles | 909 ps | func, slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.8 / +37.6; tile to top +145.2 / +58.3; top to tile +193.4 / +33.9), the top's own -32.5 ps setup as in sign-off, hold +7.8 ps; func, fast: setup +80.9 ps, hold -8.4 ps top to tile (116 endpoints), -4.1 ps tile to top (14), -3.9 ps in the top (17), met inside (+6.4) and between tiles (+9.6); shift: hold -186.7 ps slow and -178.7 ps fast at the config gates' enables in the top (the script's axi_scan_clk has no source latency, likely its own fault) | r29, flat_timing.tcl on the r29 layouts, 07f1390 |
-| Top clock tree | port registers within 45.5 ps of the mean | port skew 61.7 ps (slow, 190 of 1,484 port registers over), 47.8 ps (fast); clock slew 80.1 ps at 10 reset-stage registers (typical) | r21, signoff run on 81263f8 |
+| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.9 / +37.6; tile to top +142.2 / +61.0; top to tile +202.7 / +44.3), the top's own -34.2 ps setup as in sign-off, hold +8.7 ps; func fast: setup +67.9 ps, hold met through every tile (top to tile +1.7 ps, r29 -8.4; tile to top +10.1, r29 -4.1), -3.3 ps in the top on 15 endpoints at the local inputs, as in sign-off; shift: hold -143.7 ps (slow) and -159.6 ps (fast) at the config gates' enables, where the script's session gives the generated AXI scan clock no source latency (its path report starts axi_scan_clk at 0.0 ps at the gate's output; sign-off's shift mode meets these paths) | r30, flat_timing.tcl on the r30 layouts, cb3d85e |
+| Top clock tree | port registers within 45.5 ps of the mean | port skew 39.9 ps (slow), 31.6 ps (typical), 37.2 ps (fast), 0 of 1,484 port registers over; clock slew 28.7 ps (typical, 60 allowed) | r30, signoff run on cb3d85e |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
 | Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check failed on a counter bit that the scan restitch wired to chain 32's end; after the repair equivalence and gate-level runs pass | r27, signoff run on 473a3f4; repair: --only run on 38a7ae8 |
 | Top, repaired r27 layout, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -79.9 ps (15 endpoints); hold -57.5 ps (fast, 178 endpoints, router 0's local inputs); port skew 46.9 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; equivalence, rtl, gate-level runs (22 of 22), DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r28, signoff run on 0f243d1 |
 | Top, rebuilt with the registered event bits, two ECO rounds, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -33.3 ps (19 endpoints, router 5's step register data from strip 5); output setup -1.3 ps (display link status); hold -1.9 ps (fast, 5 endpoints, router 7's local inputs); port skew 79.4 ps slow (144 of 1,484); slew on 13 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r29, signoff run on 9f62ca3 |
+| Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after eight iterations; sign-off: no short, no DRC marker, LVS trace clean | r29, bc4758c |
-| Top routing | no overflow, no DRC | second ECO round routed every net again, 0 violations after five iterations; sign-off: no router violation, DRC and LVS pass | r29, signoff run on 9f62ca3 |
+| Top routing | no overflow, no DRC | each of r30's three ECO rounds routed to 0 violations (7, 7 and 5 iterations); sign-off: no router violation, no short, DRC and LVS pass | r30, signoff run on cb3d85e |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all, 80.0% in control; one control survivor inverts a counter clear (listed in r29) | r29, signoff run on 9f62ca3 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r30, signoff run on cb3d85e |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | r22, signoff run on 1954c2f |
-| Coverage, top | 90% of lines and branches | 99.7%, 99.5% (one exclusion) | r29, signoff run on 9f62ca3 |
+| Coverage, top | 90% of lines and branches | 99.7%, 99.5% (one exclusion) | r30, signoff run on cb3d85e |
 | Buffered hop latency | at most 5 cycles | 3 | bench latency, 4de3ce0 |
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
 | Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 4de3ce0 |
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
 | Tile utilization | 54% | 53.0% routed (4,980.5 of 9,395 um2) in the 96.93 um core of the freeze | r22, signoff run on 1954c2f |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top with its tiles 11.3% (29,893 of 264,397) | r29, cell_shares.py on bc4758c and 9f62ca3 |
-| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,466) | r29, cell_shares.py on bc4758c and 9f62ca3 |
-| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29, scan_shift_sim.py on bc4758c and 9f62ca3 |
-| Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release, with the registered event bits | r29, reset_xcheck.py on 9f62ca3 |
-| Power, full load | recorded, no limit | tile 12.97 mW, top with its tiles 118.40 mW (each tile at its own run's figure), over the bench's full-load window | r29, signoff runs on bc4758c and 9f62ca3 |
-| Idle power | at most 15% of full load | tile 12.7% (1.64 of 12.97 mW); top with its tiles 13.0% (15.36 of 118.40 mW) | r29, power_ratios.py on bc4758c and 07f1390 |
-| Two ports at half injection | at most 35% of full load | 38.7% of the fabric (41.49 of 107.23 mW; top's cells 5.06 mW, tiles 36.42 mW), each tile instance replayed from its own pins in the fabric bench on the routed r27 tile, the top's cells from its own runs; idle 14.4% by the same method | r28, instance_power.py on 0f243d1; the estimate of power_ratios.py that counts every tile at a loaded tile's figure gives 40.6% on r29 (48.01 of 118.40 mW, 07f1390) |
-| Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r29): 6,229; tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
-| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.90%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33% | r29, ir_map.py and the signoff ir checks on 9f62ca3 and bc4758c |
+| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top's own cells 11.1% (3,909 of 35,225), top with its tiles 11.3% (30,021 of 264,721) | r29 tile; r30, cell_shares.py on cb3d85e |
+| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,466) | r29 tile; r30, cell_shares.py on cb3d85e |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside (2,022 shift cycles) | r29 tile; r30, scan_shift_sim.py on cb3d85e |
+| Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | r30, reset_xcheck.py on cb3d85e |
+| Power, full load | recorded, no limit | tile 12.97 mW (r29); top with its tiles 118.72 mW in sign-off (each tile at its own run's figure), 106.63 mW with each tile instance replayed from the fabric's run | r30, signoff run and instance_power.py on cb3d85e |
+| Idle power | at most 15% of full load | 10.3% of the fabric (10.94 of 106.63 mW), each tile instance replayed, in the power workloads' low-power configuration; 13.0% by the estimate that counts each tile at its own run (15.38 of 118.72 mW); tile alone 12.7% (r29) | r30, instance_power.py and power_ratios.py on cb3d85e |
+| Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.85 of 106.63 mW; top's cells 5.13 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); at the reset values 38.7% (41.29 of 106.80 mW) | r30, instance_power.py on cb3d85e; reset values: r30, instance_power.py on 9ba129a |
+| Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r30): 6,807, after its rounds' hold repair with 20 ps at the tiles' clock pins (r29: 6,229); tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
+| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e; tile r29 |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
 | Tile cells | 25,600 planned | 28,687 placed (taps and fill aside), 2,510 of them hold buffers | r22, 6_final.odb of e75a084 |
-| Top's own cells | 11,800 planned | 34,901 placed in r29 (15,202 in the activity counters, 6,229 hold buffers); r19: 36,320 | r29, signoff run on 9f62ca3 |
+| Top's own cells | 11,800 planned | 35,225 placed in r30 (6,807 hold buffers); r29: 34,901 | r30, signoff run on cb3d85e |
 
 ## Closed and open
 
@@ -79,31 +80,28 @@ shift simulation through every chain, the four-state reset simulation, and
 **the router tile: SIGNOFF PASS** on its whole run, rebuilt from the
 committed flow on an empty build folder in r29 (setup +10.34 ps, hold
 +6.36 ps, no routing, DRC or LVS fault, gate-level runs 22 of 22, drop
-0.33%), as in r22 and r27. At the top: the step gate's setup miss of r28
-(-79.9 ps), removed by the registered event bits (r29); routing without a
-violation, DRC, LVS, levels, equivalence, the rtl check, all gate-level
-runs, coverage and mutants (r29's whole run); the idle power ratio (12.6%
-against 15%, r24) and the static drop at 1.25 times full load (1.88%
-against 3%, r29).
+0.33%), as in r22 and r27. At the top: port skew at every corner (r30,
+39.9 ps against 45.5), routing without a violation, DRC, LVS, levels,
+equivalence, the rtl check, all gate-level runs, coverage and mutants
+(r30's whole run); the idle and half-injection power ratios (10.3% and
+31.7%, r30, in the low-power configuration of specification 4.5); the
+static drop at 1.25 times full load (r29: 1.88% against 3%).
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- setup -33.3 ps on 19 endpoints, the data path of router 5's step
-  register from strip 5 through the count of 25 wake bits, after the
-  first ECO round's clock trim moved the step register's clock about
-  34 ps earlier against the tiles' mean (r29);
-- port skew 79.4 ps against 45.5: the second ECO round routed the clock
-  nets again after the trim, and strip 0 came out about 80 ps late (r29);
-- hold -1.9 ps at router 7's inputs, output setup -1.3 ps at the display
-  link status, slew on 13 pins (r29);
-- the half-injection power ratio, 38.7% of the whole fabric measured
-  instance by instance on r27 (r28), cause by domain not yet found, not
-  yet measured on r29;
-- flat timing on r29: hold -8.4 ps from the top into the tiles at the
-  fast corner (116 endpoints, not examined), and the shift-mode figures
-  of a script whose generated AXI scan clock lacks its source latency;
-- the hand-off views of r29, `make signoff` end to end in one
-  invocation, and release 1.0.
+- setup -34.2 ps on 33 endpoints (the AXI read address into the
+  counters' read_value register, and the step registers fed from the
+  strips), where the last round's repair buffered long nets that it timed
+  without wires (DR-48), and output setup -19.8 ps at the display link
+  status (r30);
+- hold -5.6 ps at the fast corner on 78 endpoints at router 7's local
+  inputs (r30);
+- slew on 8 pins, worst 0.856 ns at router 4's event_seen net, a BUFx3
+  routed round its tile that neither round's repair buffered (r30, DR-40);
+- flat timing on r30 (below), and the shift-mode flat figures, where the
+  script's session gives the generated AXI scan clock no source latency;
+- `make signoff` end to end in one invocation, the top's hand-off views
+  and release 1.0.
 
 ## Using the repository
 
@@ -118,6 +116,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make finish-router_tile`, `make views-router_tile`, `make finish-noc_fabric` | Build the tile to GDS, its views for the top, and the top (with its hold stage, `make hold-noc_fabric`) |
 | `make eco-router_tile`, `make eco-noc_fabric` | A round of repairs on the routed block against sign-off's extraction, its routing, and the final report and GDS again; the top's round first trims late clock delay chains and removes hold buffers that the fast corner no longer needs (ECO_REROUTE_ALL=1 takes every wire off, as the first round after the capped first routing needs) |
 | `make eco-repair-noc_fabric` | A second round on the routed top with its own extraction: fast-corner hold, then slew, setup and slow-corner hold, and routing |
+| `make eco-clock-vt-noc_fabric` | Clock cells of the strips that ECO_CLOCK_VT_ROOTS and ECO_CLOCK_VT_CELLS name swapped to SLVT on the routed top, with no new wire |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then `make measure` (hours, outside CI) |
 | `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
 | `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
