@@ -119,6 +119,49 @@ if {[catch {
     cannot_run "reading parasitics or constraints failed: $message"
 }
 
+# Generated clocks behind a clock gate
+# OpenSTA passes no edge through a clock gate whose test enable is held
+# high, as shift holds scan_en, so a clock generated on such a gate's
+# output starts there with no source latency. The master's arrival at the
+# gate's clock pin is given to it as its source latency.
+if {[catch {
+    sta::worst_slack_cmd max
+    foreach clock [all_clocks] {
+        if {![$clock is_generated]} continue
+        set name [get_name $clock]
+        foreach source [get_property $clock sources] {
+            set own [::clock_arrival::edges [lindex [$source vertices] 0] rise max]
+            set known 0
+            dict for {key time} $own {
+                if {[lindex $key 0] eq $name && $time > 1e-12} { set known 1 }
+            }
+            if {$known} continue
+            set gate_pin [get_pins -quiet [get_full_name [$source instance]]/CLK]
+            if {[llength $gate_pin] != 1} {
+                cannot_run "$name starts at [get_full_name $source] without latency, and its gate has no CLK pin"
+            }
+            set vertex [lindex [$gate_pin vertices] 0]
+            set early ""
+            set late ""
+            foreach side {min max} {
+                dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                    if {[lindex $key 0] eq $name || [lindex $key 2] ne "rise"} continue
+                    if {$side eq "min"} { set early [sta::time_sta_ui $time] } else { set late [sta::time_sta_ui $time] }
+                }
+            }
+            if {$early eq "" || $late eq ""} {
+                cannot_run "no master clock arrives at [get_full_name $gate_pin] for $name"
+            }
+            set_clock_latency -source -early $early [get_clocks $name]
+            set_clock_latency -source -late $late [get_clocks $name]
+            puts [format "%s source latency %.1f to %.1f ps, its master's arrival at %s" $name $early $late \
+                [get_full_name $gate_pin]]
+        }
+    }
+} message]} {
+    cannot_run "setting the generated clocks' source latency failed: $message"
+}
+
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------

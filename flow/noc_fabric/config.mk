@@ -28,6 +28,7 @@ else
 export ADDITIONAL_LIBS  = $(TILE_VIEWS_DIR)/router_tile_slow.lib
 TILE_SLOW_LIB           = $(TILE_VIEWS_DIR)/router_tile_slow.lib
 TILE_FAST_LIB           = $(TILE_VIEWS_DIR)/router_tile_fast.lib
+TILE_TYPICAL_LIB        = $(TILE_VIEWS_DIR)/router_tile_typical.lib
 endif
 
 # ----------------------------------------------------------------------------
@@ -66,6 +67,7 @@ export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n east_link_up
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
