@@ -632,9 +632,8 @@ The items below are open at the top. Each figure names the run that gave it.
      - Every path through a tile is met at the slow and fast corners in
        func mode (top to tile hold +1.7 ps at the fast corner). The top's
        own misses read as in sign-off (setup -34.2 ps, hold -3.3 ps at the
-       local inputs). In shift mode the flat script reads -143.7 ps of
-       hold at the configuration gates, since its session starts the
-       generated AXI scan clock at its gate with no source latency.
+       local inputs). Shift mode passes flat at both corners (hold
+       +13.6 ps slow, +7.1 ps fast).
      - r30
    * - Release
      - ``make signoff`` from a clean checkout in one invocation, the top's

@@ -171,12 +171,14 @@ The project's scripts on the r30 layouts:
   +1.7 ps (r29 -8.4 ps) after the 20 ps hold margin at the tiles' clock
   pins (DR-44), and tile to top +10.1 ps (r29 -4.1 ps); the top's own
   misses read as in sign-off (setup -34.2 ps slow, hold -3.3 ps fast on 15
-  local-input endpoints). In shift mode the script reads -143.7 ps (slow)
-  and -159.6 ps (fast) of hold at the configuration gates: its path report
-  starts the generated axi_scan_clk at 0.0 ps at the AXI clock gate's
-  output, about 300 ps before the gate's own clock pin, so the session
-  gives that clock no source latency. Sign-off's shift mode meets these
-  paths.
+  local-input endpoints). In shift mode the script first read -143.7 ps
+  (slow) and -159.6 ps (fast) of hold at the configuration gates. Its
+  path report started the generated axi_scan_clk at 0.0 ps at the AXI
+  clock gate's output: OpenSTA passes no edge through a clock gate whose
+  test enable is held high, so the clock had no source latency. The
+  script now gives such a clock its master's arrival at the gate's clock
+  pin (370.5 to 421.9 ps at the slow corner), and shift mode passes at
+  both corners (hold +13.6 ps slow, +7.1 ps fast).
 
 Half-injection power by domain
 ------------------------------
@@ -226,4 +228,8 @@ Not run or not fixed
   examined.
 - The SLVT swap of round C is made for this routing and is not part of
   ``make signoff``; a new build needs the feed over the tile (DR-47).
-- make signoff in one invocation, make views for the top, release 1.0.
+- The flat script's new branch for generated clocks has no bad-input
+  test case yet.
+- make signoff in one invocation and release 1.0. ``make views`` was run
+  for both levels (handoff-router_tile and handoff-noc_fabric, after the
+  top's configuration gained its typical Liberty list).

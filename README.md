@@ -38,7 +38,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.34 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r29, signoff run on bc4758c (r22 and r27 gave the same to 0.02 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r29, signoff run on bc4758c |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
-| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.9 / +37.6; tile to top +142.2 / +61.0; top to tile +202.7 / +44.3), the top's own -34.2 ps setup as in sign-off, hold +8.7 ps; func fast: setup +67.9 ps, hold met through every tile (top to tile +1.7 ps, r29 -8.4; tile to top +10.1, r29 -4.1), -3.3 ps in the top on 15 endpoints at the local inputs, as in sign-off; shift: hold -143.7 ps (slow) and -159.6 ps (fast) at the config gates' enables, where the script's session gives the generated AXI scan clock no source latency (its path report starts axi_scan_clk at 0.0 ps at the gate's output; sign-off's shift mode meets these paths) | r30, flat_timing.tcl on the r30 layouts, cb3d85e |
+| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.9 / +37.6; tile to top +142.2 / +61.0; top to tile +202.7 / +44.3), the top's own -34.2 ps setup as in sign-off, hold +8.7 ps; func fast: setup +67.9 ps, hold met through every tile (top to tile +1.7 ps, r29 -8.4; tile to top +10.1, r29 -4.1), -3.3 ps in the top on 15 endpoints at the local inputs, as in sign-off; shift: setup met, hold +13.6 ps (slow) and +7.1 ps (fast), once the script gives the AXI scan clock its source latency (OpenSTA passes no edge through the AXI clock gate with scan_en held high, so the clock started at the gate with none: -143.7 and -159.6 ps before) | r30, flat_timing.tcl on the r30 layouts, 2c83d5f |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 39.9 ps (slow), 31.6 ps (typical), 37.2 ps (fast), 0 of 1,484 port registers over; clock slew 28.7 ps (typical, 60 allowed) | r30, signoff run on cb3d85e |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
@@ -85,7 +85,8 @@ committed flow on an empty build folder in r29 (setup +10.34 ps, hold
 equivalence, the rtl check, all gate-level runs, coverage and mutants
 (r30's whole run); the idle and half-injection power ratios (10.3% and
 31.7%, r30, in the low-power configuration of specification 4.5); the
-static drop at 1.25 times full load (r29: 1.88% against 3%).
+static drop at 1.25 times full load (r30: 1.88% against 3%); flat timing
+through every tile in both modes at both corners (r30).
 
 Open at the top, each with its figure in `signoff/pending` or above:
 
@@ -98,10 +99,9 @@ Open at the top, each with its figure in `signoff/pending` or above:
   inputs (r30);
 - slew on 8 pins, worst 0.856 ns at router 4's event_seen net, a BUFx3
   routed round its tile that neither round's repair buffered (r30, DR-40);
-- flat timing on r30 (below), and the shift-mode flat figures, where the
-  script's session gives the generated AXI scan clock no source latency;
-- `make signoff` end to end in one invocation, the top's hand-off views
-  and release 1.0.
+- `make signoff` end to end in one invocation and release 1.0. The
+  hand-off views of both levels were built from the r30 layouts
+  (`make handoff-router_tile handoff-noc_fabric`).
 
 ## Using the repository
 
