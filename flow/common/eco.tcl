@@ -23,6 +23,10 @@
 #                 driver of ECO_CLOCK_VT_ROOTS (and the drivers themselves),
 #                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins,
 #                 which share the footprint and need no new wire
+#   buffer_loads  a buffer (ECO_NET_BUFFER_CELL) before each load pin of
+#                 ECO_BUFFER_LOADS (pin, x and y in um, in threes), placed
+#                 where given: a repeater on a routed net whose detour the
+#                 repair's Steiner estimate does not see
 #   unhold        remove each hold buffer of ECO_HOLD_LIST whose paths keep
 #                 ECO_UNHOLD_MARGIN (ps) of hold slack without it (CORNERS =
 #                 fast alone); the hold step then adds back what is needed
@@ -42,7 +46,7 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt buffer_loads}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -53,6 +57,20 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off's extraction names its corners after the libraries. It is read
+# before the constraints: their port budgets count from the registers' mean
+# clock arrival when they are read, and sign-off reads its extraction first.
+# Read after them, the budgets took their reference pin from a tree without
+# wires (r30: disp0_link_up read +3.3 ps here and -19.8 ps in sign-off).
+set spef_names {slow SS typical TT fast FF}
+foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_PARASITICS_DIR)/[dict get $spef_names $corner].spef
+    if {![file exists $spef]} {
+        utl::error FLW 973 "No extraction $spef for corner $corner."
+    }
+    read_spef -corner $corner $spef
+}
 
 # Constraints on the built tree. The written 6_final.sdc is not read: its
 # input delays carry reference pins, which OpenSTA can't replace.
@@ -89,16 +107,6 @@ if {[info exists ::env(ECO_HOLD_UNCERTAINTY_PINS)] && $::env(ECO_HOLD_UNCERTAINT
     }
     set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) $uncertainty_pins
     utl::info FLW 991 "Hold uncertainty $::env(ECO_HOLD_UNCERTAINTY) ps at [llength $uncertainty_pins] macro clock pins."
-}
-
-# Sign-off's extraction names its corners after the libraries
-set spef_names {slow SS typical TT fast FF}
-foreach corner $::env(CORNERS) {
-    set spef $::env(ECO_PARASITICS_DIR)/[dict get $spef_names $corner].spef
-    if {![file exists $spef]} {
-        utl::error FLW 973 "No extraction $spef for corner $corner."
-    }
-    read_spef -corner $corner $spef
 }
 
 source $::env(FLOW_COMMON_DIR)/clock_trim.tcl
@@ -257,6 +265,23 @@ foreach step $::env(ECO_STEPS) {
                 incr swapped
             }
             utl::info FLW 994 "ECO swaps $swapped clock cells to SLVT."
+        }
+        buffer_loads {
+            set words [regexp -all -inline {\S+} $::env(ECO_BUFFER_LOADS)]
+            if {[llength $words] == 0 || [llength $words] % 3} {
+                utl::error FLW 996 "ECO_BUFFER_LOADS takes load pin, x and y in threes."
+            }
+            set cell [expr {[info exists ::env(ECO_NET_BUFFER_CELL)] && $::env(ECO_NET_BUFFER_CELL) ne "" \
+                ? $::env(ECO_NET_BUFFER_CELL) : "BUFx4_ASAP7_75t_R"}]
+            foreach {pin_name x y} $words {
+                set pin [sta::find_pin $pin_name]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    utl::error FLW 997 "ECO_BUFFER_LOADS names $pin_name, which is not in the design."
+                }
+                insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name eco_load_buffer -net_name eco_load_net
+                utl::info FLW 998 "ECO buffers $pin_name at ($x, $y) um with $cell."
+            }
         }
         reconnect {
             set words [regexp -all -inline {\S+} $::env(ECO_RECONNECT)]
