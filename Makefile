@@ -258,6 +258,13 @@ eco-noc_fabric: eco-parasitics-noc_fabric
 # The fast session's steps: hold, after clock_vt where a strip's branch
 # stays late (ECO_CLOCK_VT_ROOTS names its feed buffer)
 ECO_REPAIR_FAST_STEPS ?= hold
+# The slow session's steps: buffer_loads first where ECO_BUFFER_LOADS names
+# loads of routed nets to be buffered by hand (pin, x and y in um)
+ECO_REPAIR_SLOW_STEPS ?= design setup hold
+ECO_BUFFER_LOADS      ?=
+# A Tcl file of hand ECO lists for the fast session (clone, reconnect and
+# remove steps), such as flow/noc_fabric/eco_display_link.tcl
+ECO_REPAIR_FAST_SETTINGS ?=
 ECO_CLOCK_VT_ROOTS    ?=
 ECO_CLOCK_VT_CELLS    ?=
 
@@ -271,11 +278,13 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_hold \
 	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='$(ECO_REPAIR_FAST_STEPS)' ECO_ROUTE=0 \
 	    ECO_CLOCK_VT_ROOTS='$(ECO_CLOCK_VT_ROOTS)' ECO_CLOCK_VT_CELLS='$(ECO_CLOCK_VT_CELLS)' \
+	    ECO_SETTINGS='$(ECO_REPAIR_FAST_SETTINGS)' \
 	    ECO_HOLD_UNCERTAINTY_PINS='u_tile_*/clk' ECO_HOLD_UNCERTAINTY=20 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_route \
-	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='design setup hold' ECO_ROUTE=1 \
+	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='$(ECO_REPAIR_SLOW_STEPS)' ECO_ROUTE=1 \
+	    ECO_BUFFER_LOADS='$(ECO_BUFFER_LOADS)' \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
