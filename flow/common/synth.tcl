@@ -14,9 +14,13 @@ setattr -set keep 1 t:ICGx1_ASAP7_75t_R
 # Replicated registers
 # Registers that the RTL repeats on purpose, such as one reset stage beside
 # each tile, have equal inputs and would be merged into one. Keep those named
-# by SYNTH_KEEP_REGISTERS apart.
+# by SYNTH_KEEP_REGISTERS apart, of every flop type: the selection once took
+# $dff cells alone, and the frontend writes a register with an asynchronous
+# reset as $aldff, so the display rows' four link status registers were
+# merged into one that drove both west ports from the east end of the
+# central channel (r30: output setup -19.8 ps at disp0_link_up).
 foreach name [env_var_or_empty SYNTH_KEEP_REGISTERS] {
-    setattr -set keep 1 w:$name %ci1:+\$dff\[Q\] t:\$dff %i
+    setattr -set keep 1 w:$name %ci1 t:\$*dff* %i
 }
 
 # ----------------------------------------------------------------------------

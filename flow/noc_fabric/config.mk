@@ -60,9 +60,10 @@ export ABC_AREA           = 0
 export SYNTH_HIERARCHICAL = 1
 
 # The reset stage beside each tile and the west column's own, and the two
-# copies of each display row's link status, are equal registers, which
-# synthesis would merge into one
-export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n east_link_up
+# copies of each display row's link status (link_up at the west port,
+# east_link_up at the row's east end), are equal registers, which synthesis
+# would merge into one
+export SYNTH_KEEP_REGISTERS = tile_rst_n west_rst_n east_link_up link_up
 
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
@@ -103,6 +104,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(BLOCK_DIR)/fastroute.tcl
 
 # Full scan
 # Flops become their SDFH twins after the floorplan (sourced by
@@ -166,6 +168,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # every signal wire off and routes again against the repaired netlist,
 # does the rest ('make eco-noc_fabric', r21).
 export DETAILED_ROUTE_END_ITERATION ?= 0
+# Signals stay on M7 and below; the global router is handed M8 without
+# capacity (fastroute.tcl), and the detailed router is held to M7.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) \
+                             -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1 -drc_report_iter_step 5
 
 # ----------------------------------------------------------------------------
 # Final report

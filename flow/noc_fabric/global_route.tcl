@@ -16,6 +16,30 @@ proc congested_gcells {report} {
     return $count
 }
 
+# The layers and their adjustments again, as the floorplan set them
+# (FASTROUTE_TCL), so that a database from before fastroute.tcl routes
+# with them too
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+}
+
+# fastroute.tcl hands the router M8 without capacity, so that M7 keeps its
+# tracks over the tiles. A guide on M8 would take a signal onto a power
+# layer: each global route fails on one.
+proc guides_above_top_layer {} {
+    set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] > $top} {
+                lappend found [$net getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
 if {[info commands ::flow_global_route] eq ""} {
     rename ::global_route ::flow_global_route
     proc ::global_route {args} {
@@ -24,6 +48,13 @@ if {[info commands ::flow_global_route] eq ""} {
             lappend args -allow_congestion
         }
         uplevel 1 [list ::flow_global_route {*}$args]
+        if {"-start_incremental" ni $args} {
+            set above [guides_above_top_layer]
+            if {[llength $above]} {
+                utl::error FLW 931 "[llength $above] nets have global routes above $::env(MAX_ROUTING_LAYER), such as [lrange $above 0 2]."
+            }
+            utl::info FLW 932 "No global route above $::env(MAX_ROUTING_LAYER)."
+        }
         set index [lsearch -exact $args -congestion_report_file]
         if {$incremental && $index >= 0} {
             set first [congested_gcells $::global_route_congestion_report]
