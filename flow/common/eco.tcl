@@ -19,6 +19,14 @@
 #                 slack is under ECO_HOLD_LIST_SLACK (ps)
 #   reconnect     move the pins of ECO_RECONNECT (instance, pin, net, in
 #                 threes) to the nets named, a functional repair
+#   clone         a copy of each cell of ECO_CLONE_CELLS (cell, new name, x
+#                 and y in um, in fours) with the same master, its inputs on
+#                 the original's nets except where ECO_CLONE_PINS (new cell,
+#                 pin, net, in threes) names another, and each output on a
+#                 new net eco_clone_<k>_<pin>, k counting the copies from 0;
+#                 reconnect then moves loads onto them
+#   remove        take out each cell of ECO_REMOVE_CELLS, whose outputs must
+#                 drive nothing by then, and the nets that it leaves empty
 #   clock_vt      swap the clock buffers, inverters and clock gates below each
 #                 driver of ECO_CLOCK_VT_ROOTS (and the drivers themselves),
 #                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins,
@@ -41,12 +49,18 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_COMMON_DIR)/procs.tcl
 
+# ECO_SETTINGS names a Tcl file that sets the lists of a hand ECO (such as
+# ECO_CLONE_CELLS), whose cell names a make command line would mangle
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+    source $::env(ECO_SETTINGS)
+}
+
 foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt buffer_loads}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt buffer_loads clone remove}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -283,6 +297,91 @@ foreach step $::env(ECO_STEPS) {
                 utl::info FLW 998 "ECO buffers $pin_name at ($x, $y) um with $cell."
             }
         }
+        clone {
+            set words [regexp -all -inline {\S+} $::env(ECO_CLONE_CELLS)]
+            if {[llength $words] == 0 || [llength $words] % 4} {
+                utl::error FLW 933 "ECO_CLONE_CELLS takes cell, new name, x and y in fours."
+            }
+            set overrides [dict create]
+            if {[info exists ::env(ECO_CLONE_PINS)]} {
+                set pin_words [regexp -all -inline {\S+} $::env(ECO_CLONE_PINS)]
+                if {[llength $pin_words] % 3} {
+                    utl::error FLW 934 "ECO_CLONE_PINS takes new cell, pin and net in threes."
+                }
+                foreach {name pin net} $pin_words { dict set overrides $name $pin $net }
+            }
+            set um [$block getDbUnitsPerMicron]
+            set index 0
+            set clones {}
+            foreach {original_name name x y} $words {
+                set original [$block findInst $original_name]
+                if {$original eq "NULL" || [$block findInst $name] ne "NULL"} {
+                    utl::error FLW 935 "ECO_CLONE_CELLS: no cell $original_name, or $name exists already."
+                }
+                set inst [odb::dbInst_create $block [$original getMaster] $name]
+                $inst setLocation [expr {round($x * $um)}] [expr {round($y * $um)}]
+                $inst setPlacementStatus PLACED
+                foreach iterm [$original getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    set pin [$mterm getName]
+                    set copy [$inst findITerm $pin]
+                    if {[$mterm getIoType] eq "OUTPUT"} {
+                        if {[$iterm getNet] eq "NULL"} continue
+                        set net [odb::dbNet_create $block eco_clone_${index}_$pin]
+                        $copy connect $net
+                    } else {
+                        lappend clones [list $name $pin [$iterm getNet]]
+                    }
+                }
+                utl::info FLW 936 "ECO copies $original_name as $name at ($x, $y) um, outputs on eco_clone_${index}_*."
+                incr index
+            }
+            # Inputs last, so that an override may name any copy's output net
+            foreach entry $clones {
+                lassign $entry name pin net
+                set copy [[$block findInst $name] findITerm $pin]
+                if {[dict exists $overrides $name $pin]} {
+                    set net [$block findNet [dict get $overrides $name $pin]]
+                    if {$net eq "NULL"} {
+                        utl::error FLW 937 "ECO_CLONE_PINS names net [dict get $overrides $name $pin], which is not in the design."
+                    }
+                    dict unset overrides $name $pin
+                }
+                if {$net ne "NULL"} {
+                    $copy connect $net
+                }
+            }
+            dict for {name pins} $overrides {
+                if {[dict size $pins]} {
+                    utl::error FLW 938 "ECO_CLONE_PINS names [dict keys $pins] of $name, which is no input of a copy."
+                }
+            }
+        }
+        remove {
+            foreach name [regexp -all -inline {\S+} $::env(ECO_REMOVE_CELLS)] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 939 "ECO_REMOVE_CELLS names $name, which is not in the design."
+                }
+                set nets {}
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                        utl::error FLW 903 "ECO_REMOVE_CELLS: $name still drives [[$net getName]]."
+                    }
+                    lappend nets $net
+                }
+                odb::dbInst_destroy $inst
+                foreach net $nets {
+                    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+                utl::info FLW 904 "ECO removes $name."
+            }
+        }
         reconnect {
             set words [regexp -all -inline {\S+} $::env(ECO_RECONNECT)]
             if {[llength $words] == 0 || [llength $words] % 3} {
@@ -426,7 +525,10 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
 global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 
 if {$::env(ECO_ROUTE)} {
-    set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+    # Signals stay on MAX_ROUTING_LAYER and below; the top's global router
+    # is handed M8 without capacity (flow/noc_fabric/fastroute.tcl)
+    set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER)]
     if {[info exists ::env(ECO_DRT_END_ITERATION)] && $::env(ECO_DRT_END_ITERATION) ne ""} {
         lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
     }
