@@ -262,6 +262,10 @@ ECO_REPAIR_FAST_STEPS ?= hold
 # loads of routed nets to be buffered by hand (pin, x and y in um)
 ECO_REPAIR_SLOW_STEPS ?= design setup hold
 ECO_BUFFER_LOADS      ?=
+# Register clock pins that the slow session repairs against a larger setup
+# uncertainty (ps), where routing took back what a repair read (DR-48)
+ECO_SETUP_UNCERTAINTY_PINS ?=
+ECO_SETUP_UNCERTAINTY      ?= 30
 # A Tcl file of hand ECO lists for the fast session (clone, reconnect and
 # remove steps), such as flow/noc_fabric/eco_display_link.tcl
 ECO_REPAIR_FAST_SETTINGS ?=
@@ -285,6 +289,7 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_route \
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='$(ECO_REPAIR_SLOW_STEPS)' ECO_ROUTE=1 \
 	    ECO_BUFFER_LOADS='$(ECO_BUFFER_LOADS)' \
+	    ECO_SETUP_UNCERTAINTY_PINS='$(ECO_SETUP_UNCERTAINTY_PINS)' ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb

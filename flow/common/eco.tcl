@@ -77,6 +77,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # clock arrival when they are read, and sign-off reads its extraction first.
 # Read after them, the budgets took their reference pin from a tree without
 # wires (r30: disp0_link_up read +3.3 ps here and -19.8 ps in sign-off).
+#
+# The nets that a repair creates or changes have no extraction. Estimated
+# from their placement first, the extraction then replacing the estimate
+# on every net it holds, they are timed with Steiner wires rather than
+# with none: the repair otherwise fell back on wire load models
+# (EST-0027), and routing took back 41 to 53 ps of what it read (DR-48).
+# On r30's database the setup repair then ended at +15.3 ps against its
+# 15 ps margin, and at +3.3 ps without the estimate. Off unless ECO_ESTIMATE
+# is 1: in r31's round E the setup repair stopped with GRT-0703 (no
+# segment at a pin's position) on a database whose new cells had no routes.
+if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE)} {
+    estimate_parasitics -placement
+}
 set spef_names {slow SS typical TT fast FF}
 foreach corner $::env(CORNERS) {
     set spef $::env(ECO_PARASITICS_DIR)/[dict get $spef_names $corner].spef
@@ -121,6 +134,20 @@ if {[info exists ::env(ECO_HOLD_UNCERTAINTY_PINS)] && $::env(ECO_HOLD_UNCERTAINT
     }
     set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) $uncertainty_pins
     utl::info FLW 991 "Hold uncertainty $::env(ECO_HOLD_UNCERTAINTY) ps at [llength $uncertainty_pins] macro clock pins."
+}
+
+# Paths into the pins of ECO_SETUP_UNCERTAINTY_PINS (register clock pins)
+# are repaired against a setup uncertainty of ECO_SETUP_UNCERTAINTY (ps) in
+# place of the clock's: where a repair buffers long nets that it times
+# without wires (DR-48), routing took back 41 to 53 ps of what it read
+# (r30, r31 on the counters' read_value and step registers).
+if {[info exists ::env(ECO_SETUP_UNCERTAINTY_PINS)] && $::env(ECO_SETUP_UNCERTAINTY_PINS) ne ""} {
+    set uncertainty_pins [get_pins $::env(ECO_SETUP_UNCERTAINTY_PINS)]
+    if {![llength $uncertainty_pins]} {
+        utl::error FLW 905 "No pin matches ECO_SETUP_UNCERTAINTY_PINS '$::env(ECO_SETUP_UNCERTAINTY_PINS)'."
+    }
+    set_clock_uncertainty -setup $::env(ECO_SETUP_UNCERTAINTY) $uncertainty_pins
+    utl::info FLW 906 "Setup uncertainty $::env(ECO_SETUP_UNCERTAINTY) ps at [llength $uncertainty_pins] register clock pins."
 }
 
 source $::env(FLOW_COMMON_DIR)/clock_trim.tcl
@@ -525,10 +552,12 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
 global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 
 if {$::env(ECO_ROUTE)} {
-    # Signals stay on MAX_ROUTING_LAYER and below; the top's global router
-    # is handed M8 without capacity (flow/noc_fabric/fastroute.tcl)
-    set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    # The detailed router takes its layers from set_routing_layers. The
+    # top's global router is handed M8 without capacity (flow/noc_fabric/
+    # fastroute.tcl), and the detailed router is held to MAX_ROUTING_LAYER.
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
     if {[info exists ::env(ECO_DRT_END_ITERATION)] && $::env(ECO_DRT_END_ITERATION) ne ""} {
         lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITERATION)
     }

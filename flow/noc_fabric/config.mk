@@ -168,10 +168,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # every signal wire off and routes again against the repaired netlist,
 # does the rest ('make eco-noc_fabric', r21).
 export DETAILED_ROUTE_END_ITERATION ?= 0
-# Signals stay on M7 and below; the global router is handed M8 without
-# capacity (fastroute.tcl), and the detailed router is held to M7.
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) \
-                             -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1 -drc_report_iter_step 5
+# Signals stay on M7 and below: the global router is handed M8 without
+# capacity (fastroute.tcl), and the detailed router, which takes its layers
+# from set_routing_layers, gets M7 back as its top layer (detail_route.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
