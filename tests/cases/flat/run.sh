@@ -43,4 +43,5 @@ check unannotated  1 'FAIL \(2 unannotated' FLAT_TILE_SPEF=$cases/case_tile_unan
 check tight_clock  1 'func slow -[0-9.]+ [0-9.]+ FAIL$' FLAT_SDC=$cases/case_tight.sdc
 check bad_mode     2 'cannot run: FLAT_MODE must be func or shift' FLAT_MODE=capture
 check missing_spef 2 'cannot run: .*absent.spef is missing' FLAT_TOP_SPEF=$cases/absent.spef
+check generated_unreached 2 'cannot run: side_clk starts at u_first/drive/Y without latency' FLAT_SDC=$cases/case_generated.sdc
 exit $failed
