@@ -236,7 +236,10 @@ foreach net [$block getNets] {
 eco_slacks before
 
 remove_fillers
-if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+# The top's global routing layers (GRT_LAYERS_TCL: M7 over the tiles)
+if {[info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne ""} {
+    source $::env(GRT_LAYERS_TCL)
+} elseif {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
     source $::env(FASTROUTE_TCL)
 } else {
     set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -554,7 +557,7 @@ global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 if {$::env(ECO_ROUTE)} {
     # The detailed router takes its layers from set_routing_layers. The
     # top's global router is handed M8 without capacity (flow/noc_fabric/
-    # fastroute.tcl), and the detailed router is held to MAX_ROUTING_LAYER.
+    # grt_layers.tcl), and the detailed router is held to MAX_ROUTING_LAYER.
     set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]

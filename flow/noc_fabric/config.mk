@@ -104,7 +104,12 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
-export FASTROUTE_TCL       = $(BLOCK_DIR)/fastroute.tcl
+# The layers of global routing from the grt stage on (grt_layers.tcl): M7
+# over the tiles. Placement keeps the platform's, under which the global
+# placer's congestion estimate had inflated the west column: with
+# grt_layers.tcl from the floorplan on, a new build overflowed 900 gcells
+# there at global routing (r31x), against none on r29's placement.
+export GRT_LAYERS_TCL      = $(BLOCK_DIR)/grt_layers.tcl
 
 # Full scan
 # Flops become their SDFH twins after the floorplan (sourced by
@@ -169,7 +174,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # does the rest ('make eco-noc_fabric', r21).
 export DETAILED_ROUTE_END_ITERATION ?= 0
 # Signals stay on M7 and below: the global router is handed M8 without
-# capacity (fastroute.tcl), and the detailed router, which takes its layers
+# capacity (grt_layers.tcl), and the detailed router, which takes its layers
 # from set_routing_layers, gets M7 back as its top layer (detail_route.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route.tcl
 

@@ -2,7 +2,7 @@
 # detail_route.tcl  Routing layers of the fabric top for detailed routing
 # ============================================================================
 
-# fastroute.tcl hands the global router M8 without capacity, so that M7
+# grt_layers.tcl hands the global router M8 without capacity, so that M7
 # keeps its tracks over the tiles; the guides stop at M7 (global_route.tcl
 # checks it). The detailed router takes its layers from the same setting,
 # so M7 is its top layer again: M8 and M9 carry power.

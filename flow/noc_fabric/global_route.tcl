@@ -16,14 +16,13 @@ proc congested_gcells {report} {
     return $count
 }
 
-# The layers and their adjustments again, as the floorplan set them
-# (FASTROUTE_TCL), so that a database from before fastroute.tcl routes
-# with them too
-if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
-    source $::env(FASTROUTE_TCL)
+# The layers and adjustments of global routing (GRT_LAYERS_TCL), set here
+# rather than at the floorplan, so that placement keeps the platform's
+if {[info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne ""} {
+    source $::env(GRT_LAYERS_TCL)
 }
 
-# fastroute.tcl hands the router M8 without capacity, so that M7 keeps its
+# grt_layers.tcl hands the router M8 without capacity, so that M7 keeps its
 # tracks over the tiles. A guide on M8 would take a signal onto a power
 # layer: each global route fails on one.
 proc guides_above_top_layer {} {

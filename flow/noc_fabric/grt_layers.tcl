@@ -1,5 +1,5 @@
 # ============================================================================
-# fastroute.tcl  Global routing layers of the fabric top level
+# grt_layers.tcl  Global routing layers of the fabric top level
 # ============================================================================
 
 # Signals route on M2 to M7 and clocks on M4 to M7; M8 and M9 carry power.
