@@ -269,6 +269,9 @@ ECO_SETUP_UNCERTAINTY      ?= 30
 # A Tcl file of hand ECO lists for the fast session (clone, reconnect and
 # remove steps), such as flow/noc_fabric/eco_display_link.tcl
 ECO_REPAIR_FAST_SETTINGS ?=
+ECO_REPAIR_SLOW_SETTINGS ?=
+# Options added to the slow session's setup repair
+ECO_SETUP_ARGS           ?=
 ECO_CLOCK_VT_ROOTS    ?=
 ECO_CLOCK_VT_CELLS    ?=
 
@@ -288,7 +291,7 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_route \
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS='$(ECO_REPAIR_SLOW_STEPS)' ECO_ROUTE=1 \
-	    ECO_BUFFER_LOADS='$(ECO_BUFFER_LOADS)' \
+	    ECO_BUFFER_LOADS='$(ECO_BUFFER_LOADS)' ECO_SETTINGS='$(ECO_REPAIR_SLOW_SETTINGS)' ECO_SETUP_ARGS='$(ECO_SETUP_ARGS)' \
 	    ECO_SETUP_UNCERTAINTY_PINS='$(ECO_SETUP_UNCERTAINTY_PINS)' ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_repair_hold.odb \

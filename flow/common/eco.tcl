@@ -27,6 +27,8 @@
 #                 reconnect then moves loads onto them
 #   remove        take out each cell of ECO_REMOVE_CELLS, whose outputs must
 #                 drive nothing by then, and the nets that it leaves empty
+#   remove_buffers take out each buffer of ECO_REMOVE_BUFFERS, its loads
+#                 moved onto its input net (a clock delay stage, say)
 #   clock_vt      swap the clock buffers, inverters and clock gates below each
 #                 driver of ECO_CLOCK_VT_ROOTS (and the drivers themselves),
 #                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins,
@@ -60,7 +62,7 @@ foreach name {ECO_INPUT ECO_OUTPUT ECO_STEPS ECO_PARASITICS_DIR} {
         utl::error FLW 970 "ECO needs $name."
     }
 }
-set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt buffer_loads clone remove}
+set known_steps {port_buffers design setup hold clock_trim hold_list unhold reconnect clock_vt buffer_loads clone remove remove_buffers}
 foreach step $::env(ECO_STEPS) {
     if {$step ni $known_steps} {
         utl::error FLW 971 "Unknown ECO step '$step' (known: $known_steps)."
@@ -268,7 +270,11 @@ foreach step $::env(ECO_STEPS) {
             repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
         }
         setup {
-            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+            # ECO_SETUP_ARGS adds options, such as -skip_gate_cloning: the
+            # gate clones of r31's round E drove their loads over wires that
+            # the session did not see (161 ps on one, routed)
+            set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose {*}$setup_args
         }
         hold {
             repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -410,6 +416,16 @@ foreach step $::env(ECO_STEPS) {
                     }
                 }
                 utl::info FLW 904 "ECO removes $name."
+            }
+        }
+        remove_buffers {
+            foreach name [regexp -all -inline {\S+} $::env(ECO_REMOVE_BUFFERS)] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                    utl::error FLW 907 "ECO_REMOVE_BUFFERS names $name, which is no buffer of the design."
+                }
+                clock_trim::remove_buffer $inst
+                utl::info FLW 908 "ECO takes buffer $name out."
             }
         }
         reconnect {
