@@ -104,12 +104,14 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
-# The layers of global routing from the grt stage on (grt_layers.tcl): M7
-# over the tiles. Placement keeps the platform's, under which the global
-# placer's congestion estimate had inflated the west column: with
-# grt_layers.tcl from the floorplan on, a new build overflowed 900 gcells
-# there at global routing (r31x), against none on r29's placement.
-export GRT_LAYERS_TCL      = $(BLOCK_DIR)/grt_layers.tcl
+# The layers of global routing (grt_layers.tcl: M7 over the tiles), for the
+# grt stage and the ECO sessions when GRT_LAYERS_TCL names the file. Off by
+# default: on r29's placement it routed with no overflow, but two new builds
+# with it overflowed in the west column and stopped at the grt stage's
+# parasitics estimate (EST-0005): 900 gcells with it from the floorplan on,
+# 1,950 with it from the grt stage on (r31x). r31's ECO rounds E and F on
+# r30's database used it (DR-50).
+export GRT_LAYERS_TCL     ?=
 
 # Full scan
 # Flops become their SDFH twins after the floorplan (sourced by
