@@ -454,6 +454,55 @@ marked so.
        after, on router 3's step data).
      - moderate
      - Open. Each round is followed by a round on its own extraction,
-       which sees the routed nets. Estimating the new nets from their
-       global routes would close the gap inside one round.
-     - r30, --only runs after each round
+       which sees the routed nets. A trial that estimated every net from
+       its global route before reading the extraction, so that the nets a
+       repair touches would be estimated rather than bare, read setup
+       -116.0 ps against the extraction's -34.2 ps, and its repair ended
+       at -58.9 ps, since each net that the repair touched lost its
+       extracted wires for a pessimistic estimate (r31 trial on r30's
+       database). Not taken.
+     - r30, --only runs after each round; r31 trial
+   * - DR-49
+     - The ECO sessions read the constraints before the extraction. The
+       port budgets take their reference pin from the registers' mean
+       clock arrival at the time they are read, so the ECO's budgets
+       counted from a tree without wires and differed from sign-off's:
+       disp0_link_up read +3.3 ps in the ECO session and -19.8 ps in
+       sign-off (r30), and each round repaired against other budgets.
+     - serious
+     - eco.tcl reads sign-off's extraction first. The session then reads
+       -19.801 ps at disp0_link_up and -5.65 ps of hold at the fast
+       corner, sign-off's figures.
+     - r31, the ECO sessions' first timing lines against r30's whole run
+   * - DR-50
+     - The global router counts no capacity over a macro on the top layer
+       it is given. With M7 on top, no top-level wire crossed a tile: r30
+       had 1.1 mm of M7 in all, none over a tile, every strip's clock feed
+       ran 190 um through the channels against 108 um straight, and long
+       nets to the west column detoured (router 4's event_seen net 324 um
+       for 97 um).
+     - serious
+     - Open for a new build. grt_layers.tcl hands the router M8 with no
+       capacity, so that M7 keeps its tracks over the tiles; the grt stage
+       fails on any guide above M7 and detailed routing is held to M7. On
+       r29's placement: M7 capacity 1.03 million against 0.42 million, no
+       overflow (34 before), the feeds across their tiles. Two rebuilds of
+       the top with it overflowed in the west column and stopped at the
+       grt stage's parasitics estimate (900 gcells with it from the
+       floorplan on, 1,950 from the grt stage on, r31x), so it is an
+       option (GRT_LAYERS_TCL), off by default; r31's rounds E and F used
+       it to reroute the nets that crossed tile column 0.
+     - r31, global-route trials and round F; r31x, the top rebuilt with it
+   * - DR-51
+     - The display rows' four link status registers (link_up at the west
+       port and east_link_up at the row's east end) became one in
+       synthesis: the keep list selected $dff cells, and the frontend
+       writes a register with an asynchronous reset as $aldff. The one
+       register sat at the east end of the central channel and drove both
+       west ports over 355 um (output setup -19.8 ps at disp0_link_up).
+     - serious
+     - synth.tcl keeps registers of every flop type, and link_up joins
+       the keep list; the rebuilt top has all four. On r30's database an
+       ECO copies the register twice beside the west ports
+       (flow/noc_fabric/eco_display_link.tcl).
+     - r31x synthesis; r31 rounds E and F

@@ -615,24 +615,23 @@ The items below are open at the top. Each figure names the run that gave it.
      - Figure
      - Run
    * - Setup
-     - -34.2 ps (func, slow) on 33 endpoints, from the AXI read address
-       into the counters' read_value register and from the strips'
-       event registers into the counters' step registers. Output setup
-       -19.8 ps from ``u_display_r1.east_link_up`` to ``disp0_link_up``.
-     - r30
+     - Met at every corner (+4.56 ps, func, slow), output setup too.
+     - r31f
    * - Hold
-     - -5.6 ps at the fast corner on 78 endpoints from ``loc7_in_flit``
-       into the route registers of ``u_local_r1_c3``
-     - r30
+     - -13.4 ps at the slow corner on 2 endpoints from ``disp0_in_valid``
+       and ``disp1_in_valid`` into the display rows' out_valid registers;
+       -1.1 ps at the fast corner on 1 endpoint from ``loc7_in_flit[42]``
+       into ``u_local_r1_c3``
+     - r31f
    * - Slew
-     - 8 pins over at the slow corner, worst 0.856 ns at router 4's
-       event_seen net into the counters' step gate
-     - r30
+     - 8 pins over at the slow corner, worst 0.529 ns, on nets that cross
+       tile column 0 round the tiles
+     - r31f
    * - Flat timing
      - Every path through a tile is met at the slow and fast corners in
        func mode (top to tile hold +1.7 ps at the fast corner). The top's
        own misses read as in sign-off (setup -34.2 ps, hold -3.3 ps at the
-       local inputs). Shift mode passes flat at both corners (hold
+       local inputs); flat timing was not run on r31f. Shift mode passes flat at both corners (hold
        +13.6 ps slow, +7.1 ps fast).
      - r30
    * - Release

@@ -321,3 +321,13 @@ marks a figure the run did not reach.
      - 0
      - 0 (top)
      - port skew 39.9 ps slow (limit 45.5, r29 79.4); half injection 31.7% of full load measured by instance (r29's method at reset values 38.7%)
+   * - r31
+     - 68fb29e to e5b8f0c
+     - top
+     - three ECO rounds on the r30 top (D: hold, a hand buffer, setup; E: link status copies, setup against 80 ps, set aside; F from D: the copies, two AXI address clock stages out, setup without gate cloning); ECO budgets from sign-off's extraction (DR-49); M7 over the tiles for global routing (DR-50, an option after two rebuilds overflowed, r31x); synthesis keeps the link status registers (DR-51); whole run of the top
+     - +4.56 (sign-off, func, top)
+     - --
+     - -13.4 (sign-off, top, slow); -1.1 fast
+     - 0
+     - 0 (top)
+     - SIGNOFF OPEN: setup, output setup and clocks pass; open hold on 3 endpoints and slew on 8 pins

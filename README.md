@@ -11,7 +11,7 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r30.png" width="480" alt="noc_fabric after its ECO rounds, r30">
+<img src="runs/pictures/noc_fabric_r31.png" width="480" alt="noc_fabric after its ECO rounds, r31">
 
 The design is **not signed off**. The tile passes its whole `signoff run`
 (r29, rebuilt on an empty build folder from the committed flow: setup
@@ -19,14 +19,14 @@ The design is **not signed off**. The tile passes its whole `signoff run`
 commit 5a41a43; two changes since arm the protocol checks once the reset
 has acted (specification 4.4) and register the OR of each router's
 events beside its tile (specification 3.5, DR-36 to DR-39). The top
-(r30) is r29's layout after three more ECO rounds that route only what
-they change. Its whole run passes port skew at every corner (39.9 ps
-against 45.5), equivalence, the rtl check, all 24 gate-level runs,
-routing, DRC, LVS, levels, power and IR, and misses setup by 34.2 ps (33
-endpoints), output setup by 19.8 ps at the display link status, hold by
-5.6 ps at router 7's local inputs (78 endpoints) and slew on 8 pins. Half
-injection is 31.7% of full load, measured tile by tile in the low-power
-configuration that the power workloads use (specification 4.5).
+(r31) is r30's layout after two more ECO rounds. Its whole run is SIGNOFF
+OPEN: setup and output setup pass at every corner (+4.56 ps), and so do
+clocks with port skew, equivalence, the rtl check, all 24 gate-level
+runs, routing, DRC, LVS, levels, power, IR, mutants and coverage; hold
+misses by 13.4 ps on 2 endpoints at the slow corner and 1.1 ps on 1 at
+the fast corner, and slew on 8 pins. Half injection is 31.7% of full
+load, measured tile by tile in the low-power configuration that the power
+workloads use (specification 4.5, r30).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.34 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r29, signoff run on bc4758c (r22 and r27 gave the same to 0.02 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r29, signoff run on bc4758c |
-| Core clock, top, signed-off parasitics | 909 ps | setup WNS -70.2 ps (func, slow: 22 endpoints from the local inputs into u_local_r1_c0), output setup -16.7 ps (display link status); hold met in both modes at every corner, worst +3.9 ps | r21, signoff run on 81263f8; --only slack on ac3f2f0 |
+| Core clock, top, signed-off parasitics | 909 ps | setup WNS +4.56 ps (func, slow), met at every corner in both modes, output setup met; hold -13.4 ps (slow) and -1.1 ps (fast) on 3 endpoints | r31, signoff run on e5b8f0c |
 | Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.9 / +37.6; tile to top +142.2 / +61.0; top to tile +202.7 / +44.3), the top's own -34.2 ps setup as in sign-off, hold +8.7 ps; func fast: setup +67.9 ps, hold met through every tile (top to tile +1.7 ps, r29 -8.4; tile to top +10.1, r29 -4.1), -3.3 ps in the top on 15 endpoints at the local inputs, as in sign-off; shift: setup met, hold +13.6 ps (slow) and +7.1 ps (fast), once the script gives the AXI scan clock its source latency (OpenSTA passes no edge through the AXI clock gate with scan_en held high, so the clock started at the gate with none: -143.7 and -159.6 ps before) | r30, flat_timing.tcl on the r30 layouts, 2c83d5f |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 39.9 ps (slow), 31.6 ps (typical), 37.2 ps (fast), 0 of 1,484 port registers over; clock slew 28.7 ps (typical, 60 allowed) | r30, signoff run on cb3d85e |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
@@ -45,9 +45,10 @@ recorded in [runs/](runs/README.rst).
 | Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check failed on a counter bit that the scan restitch wired to chain 32's end; after the repair equivalence and gate-level runs pass | r27, signoff run on 473a3f4; repair: --only run on 38a7ae8 |
 | Top, repaired r27 layout, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -79.9 ps (15 endpoints); hold -57.5 ps (fast, 178 endpoints, router 0's local inputs); port skew 46.9 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; equivalence, rtl, gate-level runs (22 of 22), DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r28, signoff run on 0f243d1 |
 | Top, rebuilt with the registered event bits, two ECO rounds, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -33.3 ps (19 endpoints, router 5's step register data from strip 5); output setup -1.3 ps (display link status); hold -1.9 ps (fast, 5 endpoints, router 7's local inputs); port skew 79.4 ps slow (144 of 1,484); slew on 13 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r29, signoff run on 9f62ca3 |
+| Top, r30's layout after two more ECO rounds (hold, link status copies, two AXI address clock stages out), whole run | 909 ps; port registers within 45.5 ps; no DRC | setup +4.56 ps (func, slow), output setup met; hold -13.4 ps (slow, 2 endpoints, display out_valid) and -1.1 ps (fast, 1 endpoint); clocks pass (16 of 16); slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass: SIGNOFF OPEN | r31, signoff run on e5b8f0c |
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after eight iterations; sign-off: no short, no DRC marker, LVS trace clean | r29, bc4758c |
-| Top routing | no overflow, no DRC | each of r30's three ECO rounds routed to 0 violations (7, 7 and 5 iterations); sign-off: no router violation, no short, DRC and LVS pass | r30, signoff run on cb3d85e |
+| Top routing | no overflow, no DRC | r31's rounds D and F routed to 0 violations (4 and 5 iterations); sign-off: no router violation, no short, DRC and LVS pass | r31, signoff run on e5b8f0c |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r30, signoff run on cb3d85e |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | r22, signoff run on 1954c2f |
@@ -69,7 +70,7 @@ recorded in [runs/](runs/README.rst).
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e; tile r29 |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
 | Tile cells | 25,600 planned | 28,687 placed (taps and fill aside), 2,510 of them hold buffers | r22, 6_final.odb of e75a084 |
-| Top's own cells | 11,800 planned | 35,225 placed in r30 (6,807 hold buffers); r29: 34,901 | r30, signoff run on cb3d85e |
+| Top's own cells | 11,800 planned | 35,469 placed in r31; r30: 35,225 (6,807 hold buffers) | r31, signoff run on e5b8f0c |
 
 ## Closed and open
 
@@ -88,17 +89,25 @@ equivalence, the rtl check, all gate-level runs, coverage and mutants
 static drop at 1.25 times full load (r30: 1.88% against 3%); flat timing
 through every tile in both modes at both corners (r30).
 
+Setup and output setup at the top were closed in r31 (+4.56 ps): two
+clock delay stages above four AXI address registers were the read paths'
+cause, and synthesis had merged the display rows' four link status
+registers into one at the east end of the die (DR-51), which an ECO split
+again.
+
 Open at the top, each with its figure in `signoff/pending` or above:
 
-- setup -34.2 ps on 33 endpoints (the AXI read address into the
-  counters' read_value register, and the step registers fed from the
-  strips), where the last round's repair buffered long nets that it timed
-  without wires (DR-48), and output setup -19.8 ps at the display link
-  status (r30);
-- hold -5.6 ps at the fast corner on 78 endpoints at router 7's local
-  inputs (r30);
-- slew on 8 pins, worst 0.856 ns at router 4's event_seen net, a BUFx3
-  routed round its tile that neither round's repair buffered (r30, DR-40);
+- hold -13.4 ps at the slow corner on 2 endpoints into the display rows'
+  out_valid registers, and -1.1 ps at the fast corner on 1 endpoint at
+  router 7's local inputs (r31);
+- slew on 8 pins, worst 0.529 ns, on nets that cross tile column 0 round
+  the tiles: the global router gives no M7 capacity over a macro on its
+  top layer (DR-50). Handing it M8 without capacity routes over the tiles
+  on r29's placement, but two rebuilds with it overflowed in the west
+  column (r31x), so it is an option (`GRT_LAYERS_TCL`), off by default;
+- ECO repairs time the nets they create without wires, so routing takes
+  back tens of picoseconds (DR-48); r31 counters it with setup uncertainty
+  at named register pins and by avoiding gate clones;
 - `make signoff` end to end in one invocation and release 1.0. The
   hand-off views of both levels were built from the r30 layouts
   (`make handoff-router_tile handoff-noc_fabric`).
@@ -116,6 +125,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make finish-router_tile`, `make views-router_tile`, `make finish-noc_fabric` | Build the tile to GDS, its views for the top, and the top (with its hold stage, `make hold-noc_fabric`) |
 | `make eco-router_tile`, `make eco-noc_fabric` | A round of repairs on the routed block against sign-off's extraction, its routing, and the final report and GDS again; the top's round first trims late clock delay chains and removes hold buffers that the fast corner no longer needs (ECO_REROUTE_ALL=1 takes every wire off, as the first round after the capped first routing needs) |
 | `make eco-repair-noc_fabric` | A second round on the routed top with its own extraction: fast-corner hold, then slew, setup and slow-corner hold, and routing |
+| `make eco-repair-noc_fabric` options | `ECO_REPAIR_FAST_STEPS`, `ECO_REPAIR_SLOW_STEPS` and `ECO_REPAIR_FAST_SETTINGS`, `ECO_REPAIR_SLOW_SETTINGS` (Tcl files of hand ECO lists, such as `flow/noc_fabric/eco_r31f_fast.tcl`), `ECO_BUFFER_LOADS`, `ECO_SETUP_UNCERTAINTY_PINS` with `ECO_SETUP_UNCERTAINTY`, `ECO_SETUP_ARGS`; steps include clone, reconnect, remove, remove_buffers and buffer_loads (flow/common/eco.tcl) |
 | `make eco-clock-vt-noc_fabric` | Clock cells of the strips that ECO_CLOCK_VT_ROOTS and ECO_CLOCK_VT_CELLS name swapped to SLVT on the routed top, with no new wire |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then `make measure` (hours, outside CI) |
 | `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
