@@ -180,6 +180,13 @@ What the run shows:
   global route take the net up again, or its capacity over the tiles was
   not in effect in the incremental session; not examined further.
 
+The project's scripts on r31f's database (7c1b9ff): scan shift passes
+through all 36 chains; the four-state reset simulation passes; SLVT
+11.2% of the top's own cells (3,976 of 35,469) and 11.4% with the tiles,
+gated flops 97.5% with the tiles (98.2% of the top's own); IR map at 1.25
+times full load VDD 1.88%, VSS 1.72% against 3%. Flat timing and the
+power replays were not run on r31f.
+
 r31x: the top rebuilt with the new layers
 -----------------------------------------
 

@@ -59,10 +59,10 @@ recorded in [runs/](runs/README.rst).
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
 | Tile utilization | 54% | 53.0% routed (4,980.5 of 9,395 um2) in the 96.93 um core of the freeze | r22, signoff run on 1954c2f |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top's own cells 11.1% (3,909 of 35,225), top with its tiles 11.3% (30,021 of 264,721) | r29 tile; r30, cell_shares.py on cb3d85e |
-| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,466) | r29 tile; r30, cell_shares.py on cb3d85e |
-| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside (2,022 shift cycles) | r29 tile; r30, scan_shift_sim.py on cb3d85e |
-| Four-state reset simulation | no control output unknown | 61 of 61 known from cycle 4 after release | r30, reset_xcheck.py on cb3d85e |
+| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top's own cells 11.2% (3,976 of 35,469), top with its tiles 11.4% (30,088 of 264,965) | r29 tile; r31, cell_shares.py on 7c1b9ff |
+| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,468) | r29 tile; r31, cell_shares.py on 7c1b9ff |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29 tile; r31, scan_shift_sim.py on 7c1b9ff |
+| Four-state reset simulation | no control output unknown | pass (r30: 61 of 61 known from cycle 4 after release) | r31, reset_xcheck.py on 7c1b9ff |
 | Power, full load | recorded, no limit | tile 12.97 mW (r29); top with its tiles 118.72 mW in sign-off (each tile at its own run's figure), 106.63 mW with each tile instance replayed from the fabric's run | r30, signoff run and instance_power.py on cb3d85e |
 | Idle power | at most 15% of full load | 10.3% of the fabric (10.94 of 106.63 mW), each tile instance replayed, in the power workloads' low-power configuration; 13.0% by the estimate that counts each tile at its own run (15.38 of 118.72 mW); tile alone 12.7% (r29) | r30, instance_power.py and power_ratios.py on cb3d85e |
 | Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.85 of 106.63 mW; top's cells 5.13 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); at the reset values 38.7% (41.29 of 106.80 mW) | r30, instance_power.py on cb3d85e; reset values: r30, instance_power.py on 9ba129a |
