@@ -51,11 +51,17 @@ endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(block)))))
 
 # The top's hold repair runs after its tree stage in a session of its own,
-# with both corners (flow/common/hold_repair.tcl)
+# with both corners (flow/common/hold_repair.tcl). It follows the tree's
+# own result, 4_1_cts.odb, which the tree stage brings up to date first: a
+# tree built again in a used build folder, with only an order on the tree
+# stage, left the older hold stage in place, and global routing read the
+# new tree without hold repair (r31x).
 .PHONY: hold-noc_fabric
 hold-noc_fabric: $(call results,noc_fabric)/4_2_hold.odb
 
-$(call results,noc_fabric)/4_2_hold.odb: flow/common/hold_repair.tcl | cts-noc_fabric
+$(call results,noc_fabric)/4_1_cts.odb: cts-noc_fabric ;
+
+$(call results,noc_fabric)/4_2_hold.odb: flow/common/hold_repair.tcl $(call results,noc_fabric)/4_1_cts.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl CORNERS='slow fast' \
 	    RUN_LOG_NAME_STEM=4_2_hold
 
@@ -274,6 +280,9 @@ ECO_REPAIR_SLOW_SETTINGS ?=
 ECO_SETUP_ARGS           ?=
 ECO_CLOCK_VT_ROOTS    ?=
 ECO_CLOCK_VT_CELLS    ?=
+# The clock cells' flavour after clock_vt: SL, or L where a branch came out
+# early (r32)
+ECO_CLOCK_VT_FLAVOR   ?= SL
 
 # A second round on the routed top with its own fresh extraction: hold at
 # the fast corner, then slew, setup and slow-corner hold, and routing of
@@ -285,6 +294,7 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair_hold \
 	    $(call eco_settings,noc_fabric) CORNERS=fast ECO_STEPS='$(ECO_REPAIR_FAST_STEPS)' ECO_ROUTE=0 \
 	    ECO_CLOCK_VT_ROOTS='$(ECO_CLOCK_VT_ROOTS)' ECO_CLOCK_VT_CELLS='$(ECO_CLOCK_VT_CELLS)' \
+	    ECO_CLOCK_VT_FLAVOR=$(ECO_CLOCK_VT_FLAVOR) \
 	    ECO_SETTINGS='$(ECO_REPAIR_FAST_SETTINGS)' \
 	    ECO_HOLD_UNCERTAINTY_PINS='u_tile_*/clk' ECO_HOLD_UNCERTAINTY=20 \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
@@ -308,6 +318,7 @@ eco-clock-vt-noc_fabric: eco-parasitics-noc_fabric
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_clock_vt \
 	    $(call eco_settings,noc_fabric) CORNERS=slow ECO_STEPS=clock_vt ECO_ROUTE=1 \
 	    ECO_CLOCK_VT_ROOTS='$(ECO_CLOCK_VT_ROOTS)' ECO_CLOCK_VT_CELLS='$(ECO_CLOCK_VT_CELLS)' \
+	    ECO_CLOCK_VT_FLAVOR=$(ECO_CLOCK_VT_FLAVOR) \
 	    ECO_DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
 	    ECO_INPUT=$(CURDIR)/$(call results,noc_fabric)/6_eco_input.odb \
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb

@@ -31,8 +31,9 @@
 #                 moved onto its input net (a clock delay stage, say)
 #   clock_vt      swap the clock buffers, inverters and clock gates below each
 #                 driver of ECO_CLOCK_VT_ROOTS (and the drivers themselves),
-#                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins,
-#                 which share the footprint and need no new wire
+#                 and the cells of ECO_CLOCK_VT_CELLS, to their SLVT twins
+#                 (or the flavour of ECO_CLOCK_VT_FLAVOR), which share the
+#                 footprint and need no new wire
 #   buffer_loads  a buffer (ECO_NET_BUFFER_CELL) before each load pin of
 #                 ECO_BUFFER_LOADS (pin, x and y in um, in threes), placed
 #                 where given: a repeater on a routed net whose detour the
@@ -302,19 +303,27 @@ foreach step $::env(ECO_STEPS) {
                     lappend cells $inst
                 }
             }
+            # ECO_CLOCK_VT_FLAVOR names the twin: SL (default), or L to
+            # take a branch back to LVT where it came out early (r32: strip
+            # 4's feed lost the coupling of a neighbour that round G moved)
+            set flavor [expr {[info exists ::env(ECO_CLOCK_VT_FLAVOR)] && $::env(ECO_CLOCK_VT_FLAVOR) ne "" \
+                ? $::env(ECO_CLOCK_VT_FLAVOR) : "SL"}]
+            if {$flavor ni {SL L R}} {
+                utl::error FLW 909 "ECO_CLOCK_VT_FLAVOR is $flavor, not SL, L or R."
+            }
             set swapped 0
             foreach inst $cells {
                 set name [[$inst getMaster] getName]
-                set twin [regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL}]
+                set twin [regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$flavor"]
                 if {$twin eq $name} continue
                 set master [[ord::get_db] findMaster $twin]
                 if {$master eq "NULL"} {
-                    utl::error FLW 993 "No SLVT twin $twin of [$inst getName]."
+                    utl::error FLW 993 "No twin $twin of [$inst getName]."
                 }
                 $inst swapMaster $master
                 incr swapped
             }
-            utl::info FLW 994 "ECO swaps $swapped clock cells to SLVT."
+            utl::info FLW 994 "ECO swaps $swapped clock cells to their $flavor twins."
         }
         buffer_loads {
             set words [regexp -all -inline {\S+} $::env(ECO_BUFFER_LOADS)]
