@@ -506,3 +506,23 @@ marked so.
        ECO copies the register twice beside the west ports
        (flow/noc_fabric/eco_display_link.tcl).
      - r31x synthesis; r31 rounds E and F
+   * - DR-52
+     - Strip 4's clock feed (clock_strip_feed_net_4, 201 um, no
+       non-default rule) ran on M5 beside a signal net on the next track
+       for 107 um. When r32's round G gave that net a repeater and routed
+       it elsewhere, the feed's load fell from 33.1 to 25.6 fF at the slow
+       corner, its delay from 108 to 85 ps, and strip 4's registers came
+       23 ps earlier: port skew 57.1 ps against 45.45 (7 of 1,486 port
+       registers), where r31f had 39.1 ps. r30's late strip 4 (DR-47) had
+       the same neighbour. A strip's arrival thus rests on whatever the
+       router lays beside its feed.
+     - serious
+     - On the routed top, the feed, strip and first tree buffer of strip
+       4 go back to LVT (make eco-repair-noc_fabric with
+       ECO_CLOCK_VT_FLAVOR = L), which needs no new wire: in an STA
+       session on round G's extraction, strip 4's earliest register moved
+       from 57.1 to 38.1 ps before the mean at the slow corner, and its
+       latest stays 25.1 ps after the mean at the fast corner. Open for a
+       new build: the feeds need a double-spacing rule, or the route over
+       the tiles of DR-50, so that no neighbour sets their load.
+     - r32 round G's --only run; STA trials on its extraction; round H
