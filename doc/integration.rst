@@ -46,10 +46,10 @@ k = 4 to 7  u_tile_r1_c{k-4}  k-4    1   MX          north
 The top routes its signals on M2 to M7, and M8 and M9 carry the power mesh.
 The tiles route on M1 to M6 and have their supply pins on M6.
 
-The design is not signed off. The tile passes its whole sign-off run (r29,
-rebuilt from the committed flow). The top of r30 passes every check of its
-whole run but slack and slew: setup misses by 34.2 ps, hold by 5.6 ps at
-the fast corner and slew on 8 pins. Section 8 lists what is still open.
+Each level's layout passes its whole sign-off run: the tile in r29
+(rebuilt from the committed flow), the top in r32, after ECO rounds on its
+routed database. Release 1.0, built by one ``make signoff`` from a clean
+checkout, is still to come. Section 8 lists what is still open.
 
 2 Pin map
 =========
@@ -598,14 +598,15 @@ shift on each edge of the scan clock. The longest chain (1,894 flops) sets
 the number of shift cycles. The port budgets of shift mode are given in
 section 5.1.
 
-The scan shift simulation passed through all 36 chains of r24, with the
-tile chains inside the top, and through all 4 chains of the r22 tile. The
-chain reports of the final layout are not yet available.
+The scan shift simulation passed through all 36 chains of the r32 top,
+with the tile chains inside it (2,022 shift cycles), and through all 4
+chains of the r29 tile.
 
 8 Open items
 ============
 
-The items below are open at the top. Each figure names the run that gave it.
+The top's sign-off and the items still open. Each figure names the run
+that gave it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -614,26 +615,20 @@ The items below are open at the top. Each figure names the run that gave it.
    * - Item
      - Figure
      - Run
-   * - Setup
-     - Met at every corner (+4.56 ps, func, slow), output setup too.
-     - r31f
-   * - Hold
-     - -13.4 ps at the slow corner on 2 endpoints from ``disp0_in_valid``
-       and ``disp1_in_valid`` into the display rows' out_valid registers;
-       -1.1 ps at the fast corner on 1 endpoint from ``loc7_in_flit[42]``
-       into ``u_local_r1_c3``
-     - r31f
-   * - Slew
-     - 8 pins over at the slow corner, worst 0.529 ns, on nets that cross
-       tile column 0 round the tiles
-     - r31f
+   * - Sign-off of the top
+     - SIGNOFF PASS: setup +5.6 ps (func, slow), hold +4.4 ps (slow) and
+       +5.0 ps (fast), port skew 40.5 ps against 45.5, no slew miss
+     - r32h
    * - Flat timing
      - Every path through a tile is met at the slow and fast corners in
-       func mode (top to tile hold +1.7 ps at the fast corner). The top's
-       own misses read as in sign-off (setup -34.2 ps, hold -3.3 ps at the
-       local inputs); flat timing was not run on r31f. Shift mode passes flat at both corners (hold
-       +13.6 ps slow, +7.1 ps fast).
-     - r30
+       both modes (top to tile hold +4.4 ps at the fast corner). In the
+       top, setup -9.5 ps at the slow corner on 3 endpoints from
+       ``loc4_in_vc[1]`` into ``u_local_r1_c0``, which sign-off passes:
+       flat timing counts the port budgets from the mean clock arrival
+       over the top and its tiles, sign-off from the top's own registers.
+       Shift mode passes flat at both corners (hold +26.7 ps slow, +10.9
+       ps fast).
+     - r32h
    * - Release
      - ``make signoff`` from a clean checkout in one invocation, the top's
        hand-off views and release 1.0 are still to come.

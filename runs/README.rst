@@ -331,3 +331,13 @@ marks a figure the run did not reach.
      - 0
      - 0 (top)
      - SIGNOFF OPEN: setup, output setup and clocks pass; open hold on 3 endpoints and slew on 8 pins
+   * - r32
+     - 6630cad to 498373b
+     - top
+     - two ECO rounds on r31f (G: repeaters at the midpoints of the eight detoured slew nets, fast and slow hold; H: strip 4's feed, strip and first tree buffer back to LVT after its feed lost a neighbour's coupling, DR-52, and fast hold); whole run of the top; r32t: the top rebuilt with M7 over the tiles, stopped in global routing, not converging
+     - +5.6 (sign-off, func, top)
+     - --
+     - +4.4 (sign-off, top, slow); +5.0 fast
+     - 0
+     - 0 (top)
+     - SIGNOFF PASS: 29 passed; 35,536 placed cells

@@ -11,22 +11,24 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r31.png" width="480" alt="noc_fabric after its ECO rounds, r31">
+<img src="runs/pictures/noc_fabric_r32.png" width="480" alt="noc_fabric after its ECO rounds, r32">
 
-The design is **not signed off**. The tile passes its whole `signoff run`
-(r29, rebuilt on an empty build folder from the committed flow: setup
-+10.34 ps, hold +6.36 ps, as in r22 and r27). The RTL was frozen at
+Each level's layout passes its whole `signoff run` (SIGNOFF PASS): the
+tile in r29 (rebuilt on an empty build folder from the committed flow:
+setup +10.34 ps, hold +6.36 ps, as in r22 and r27), the top in r32
+(setup +5.6 ps, hold +4.4 ps slow and +5.0 ps fast, port skew 40.5 ps
+against 45.5, no slew miss, signoff run on 498373b). The top's layout is
+r29's build after the ECO rounds of r29 to r32 on its routed database,
+the last four (r31's D and F, r32's G and H) with hand ECO lists named
+for that database. **Not yet
+done:** one `make signoff` from a clean checkout that gives both levels
+again, and release 1.0; a new build of the top does not take the
+top's last fixes by itself (see Closed and open). The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
 has acted (specification 4.4) and register the OR of each router's
-events beside its tile (specification 3.5, DR-36 to DR-39). The top
-(r31) is r30's layout after two more ECO rounds. Its whole run is SIGNOFF
-OPEN: setup and output setup pass at every corner (+4.56 ps), and so do
-clocks with port skew, equivalence, the rtl check, all 24 gate-level
-runs, routing, DRC, LVS, levels, power, IR, mutants and coverage; hold
-misses by 13.4 ps on 2 endpoints at the slow corner and 1.1 ps on 1 at
-the fast corner, and slew on 8 pins. Half injection is 31.7% of full
-load, measured tile by tile in the low-power configuration that the power
-workloads use (specification 4.5, r30).
+events beside its tile (specification 3.5, DR-36 to DR-39). Half
+injection is 31.7% of full load, measured tile by tile in the low-power
+configuration that the power workloads use (specification 4.5, r30).
 
 ## Targets and results
 
@@ -37,40 +39,41 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.34 ps (func, slow), hold WNS +6.36 ps, met in both modes at every corner | r29, signoff run on bc4758c (r22 and r27 gave the same to 0.02 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r29, signoff run on bc4758c |
-| Core clock, top, signed-off parasitics | 909 ps | setup WNS +4.56 ps (func, slow), met at every corner in both modes, output setup met; hold -13.4 ps (slow) and -1.1 ps (fast) on 3 endpoints | r31, signoff run on e5b8f0c |
-| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.9 / +37.6; tile to top +142.2 / +61.0; top to tile +202.7 / +44.3), the top's own -34.2 ps setup as in sign-off, hold +8.7 ps; func fast: setup +67.9 ps, hold met through every tile (top to tile +1.7 ps, r29 -8.4; tile to top +10.1, r29 -4.1), -3.3 ps in the top on 15 endpoints at the local inputs, as in sign-off; shift: setup met, hold +13.6 ps (slow) and +7.1 ps (fast), once the script gives the AXI scan clock its source latency (OpenSTA passes no edge through the AXI clock gate with scan_en held high, so the clock started at the gate with none: -143.7 and -159.6 ps before) | r30, flat_timing.tcl on the r30 layouts, 2c83d5f |
-| Top clock tree | port registers within 45.5 ps of the mean | port skew 39.9 ps (slow), 31.6 ps (typical), 37.2 ps (fast), 0 of 1,484 port registers over; clock slew 28.7 ps (typical, 60 allowed) | r30, signoff run on cb3d85e |
+| Core clock, top, signed-off parasitics | 909 ps | setup WNS +5.6 ps (func, slow), met at every corner in both modes, output setup +152.8 ps; hold +4.4 ps (slow), +5.0 ps (fast) | r32, signoff run on 498373b (SIGNOFF PASS) |
+| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.8 / +37.6; tile to top +142.4 / +61.7; top to tile +202.5 / +44.3); in the top setup -9.5 ps on 3 endpoints at loc4_in_vc[1], which sign-off passes (the script counts the port budgets from the mean arrival over the top and its tiles), hold +10.9 ps; func fast: setup +189.2 ps, hold +4.4 ps (top to tile), +5.4 ps in the top; shift: setup met, hold +26.7 ps (slow) and +10.9 ps (fast) | r32, flat_timing.tcl on the r32 layouts, 498373b |
+| Top clock tree | port registers within 45.5 ps of the mean | port skew 40.5 ps (slow), 32.1 ps (typical), 31.1 ps (fast), 0 of 1,486 port registers over; clock slew 51.3 ps (typical, 60 allowed) | r32, signoff run on 498373b |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
 | Top after its second ECO (clock trim) | 909 ps; port registers within 45.5 ps; no DRC | setup -80.0 ps (15 endpoints, router 7's events into its counters' step gate); hold -57.5 ps (fast, 178 endpoints, local inputs of router 0); port skew 47.1 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; DRC, LVS, levels, structure, power, IR, mutants and coverage pass; equivalence, gate-level runs and the rtl check failed on a counter bit that the scan restitch wired to chain 32's end; after the repair equivalence and gate-level runs pass | r27, signoff run on 473a3f4; repair: --only run on 38a7ae8 |
 | Top, repaired r27 layout, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -79.9 ps (15 endpoints); hold -57.5 ps (fast, 178 endpoints, router 0's local inputs); port skew 46.9 ps slow (9 of 1,484); slew on 39 pins; 1 routing marker; equivalence, rtl, gate-level runs (22 of 22), DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r28, signoff run on 0f243d1 |
 | Top, rebuilt with the registered event bits, two ECO rounds, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -33.3 ps (19 endpoints, router 5's step register data from strip 5); output setup -1.3 ps (display link status); hold -1.9 ps (fast, 5 endpoints, router 7's local inputs); port skew 79.4 ps slow (144 of 1,484); slew on 13 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r29, signoff run on 9f62ca3 |
+| Top, r31's layout after two more ECO rounds (repeaters at the middle of the eight detoured slew nets, hold; strip 4's first three clock stages back to LVT), whole run | 909 ps; port registers within 45.5 ps; no DRC | setup +5.6 ps, hold +4.4 ps (slow) and +5.0 ps (fast); clocks pass (16 of 16); slew 0 pins (worst 0.303 ns); 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass: SIGNOFF PASS | r32, signoff run on 498373b |
 | Top, r30's layout after two more ECO rounds (hold, link status copies, two AXI address clock stages out), whole run | 909 ps; port registers within 45.5 ps; no DRC | setup +4.56 ps (func, slow), output setup met; hold -13.4 ps (slow, 2 endpoints, display out_valid) and -1.1 ps (fast, 1 endpoint); clocks pass (16 of 16); slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass: SIGNOFF OPEN | r31, signoff run on e5b8f0c |
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after eight iterations; sign-off: no short, no DRC marker, LVS trace clean | r29, bc4758c |
-| Top routing | no overflow, no DRC | r31's rounds D and F routed to 0 violations (4 and 5 iterations); sign-off: no router violation, no short, DRC and LVS pass | r31, signoff run on e5b8f0c |
+| Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r22, signoff run on 1954c2f |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all, 85.0% in control; the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r30, signoff run on cb3d85e |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all (28 of 30), 85.0% in control (17 of 20); the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r32, signoff run on 498373b |
 | Coverage, tile | 90% of lines and branches | 100%, 100% | r22, signoff run on 1954c2f |
-| Coverage, top | 90% of lines and branches | 99.7%, 99.5% (one exclusion) | r30, signoff run on cb3d85e |
+| Coverage, top | 90% of lines and branches | 99.7%, 99.5% (one exclusion) | r32, signoff run on 498373b |
 | Buffered hop latency | at most 5 cycles | 3 | bench latency, 4de3ce0 |
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
 | Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 4de3ce0 |
 | Link throughput, two classes | 1,000 flits per 1,000 cycles | 1,000 (one class alone: 800) | bench stream, 4de3ce0 |
 | Tile utilization | 54% | 53.0% routed (4,980.5 of 9,395 um2) in the 96.93 um core of the freeze | r22, signoff run on 1954c2f |
 | Channels between tiles | at most 10 um | 9.92 um | r07, 2739a43 |
-| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top's own cells 11.2% (3,976 of 35,469), top with its tiles 11.4% (30,088 of 264,965) | r29 tile; r31, cell_shares.py on 7c1b9ff |
-| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,468) | r29 tile; r31, cell_shares.py on 7c1b9ff |
-| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29 tile; r31, scan_shift_sim.py on 7c1b9ff |
-| Four-state reset simulation | no control output unknown | pass (r30: 61 of 61 known from cycle 4 after release) | r31, reset_xcheck.py on 7c1b9ff |
+| SLVT share | at most 32% of cells | tile 11.4% (3,264 of 28,687), top's own cells 11.2% (3,973 of 35,536), top with its tiles 11.4% (30,085 of 265,032) | r29 tile; r32, cell_shares.py on 498373b |
+| Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,468) | r29 tile; r32, cell_shares.py on 498373b |
+| Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29 tile; r32, scan_shift_sim.py on 498373b |
+| Four-state reset simulation | no control output unknown | pass: 61 of 61 control outputs known from cycle 4 after release | r32, reset_xcheck.py on 498373b |
 | Power, full load | recorded, no limit | tile 12.97 mW (r29); top with its tiles 118.72 mW in sign-off (each tile at its own run's figure), 106.63 mW with each tile instance replayed from the fabric's run | r30, signoff run and instance_power.py on cb3d85e |
 | Idle power | at most 15% of full load | 10.3% of the fabric (10.94 of 106.63 mW), each tile instance replayed, in the power workloads' low-power configuration; 13.0% by the estimate that counts each tile at its own run (15.38 of 118.72 mW); tile alone 12.7% (r29) | r30, instance_power.py and power_ratios.py on cb3d85e |
 | Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.85 of 106.63 mW; top's cells 5.13 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); at the reset values 38.7% (41.29 of 106.80 mW) | r30, instance_power.py on cb3d85e; reset values: r30, instance_power.py on 9ba129a |
 | Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r30): 6,807, after its rounds' hold repair with 20 ps at the tiles' clock pins (r29: 6,229); tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
-| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e; tile r29 |
+| Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e (r32 on 498373b: the same VDD 1.88%, VSS 1.72%, top 1.19% at full load); tile r29 |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
 | Tile cells | 25,600 planned | 28,687 placed (taps and fill aside), 2,510 of them hold buffers | r22, 6_final.odb of e75a084 |
-| Top's own cells | 11,800 planned | 35,469 placed in r31; r30: 35,225 (6,807 hold buffers) | r31, signoff run on e5b8f0c |
+| Top's own cells | 11,800 planned | 35,536 placed in r32; r31: 35,469; r30: 35,225 (6,807 hold buffers) | r32, cell_shares.py on 498373b |
 
 ## Closed and open
 
@@ -81,36 +84,46 @@ shift simulation through every chain, the four-state reset simulation, and
 **the router tile: SIGNOFF PASS** on its whole run, rebuilt from the
 committed flow on an empty build folder in r29 (setup +10.34 ps, hold
 +6.36 ps, no routing, DRC or LVS fault, gate-level runs 22 of 22, drop
-0.33%), as in r22 and r27. At the top: port skew at every corner (r30,
-39.9 ps against 45.5), routing without a violation, DRC, LVS, levels,
-equivalence, the rtl check, all gate-level runs, coverage and mutants
-(r30's whole run); the idle and half-injection power ratios (10.3% and
-31.7%, r30, in the low-power configuration of specification 4.5); the
-static drop at 1.25 times full load (r30: 1.88% against 3%); flat timing
-through every tile in both modes at both corners (r30).
+0.33%; as in r22 and r27), and **the top: SIGNOFF PASS** on its whole
+run in r32 (498373b), with setup, hold, port skew, clock and signal slew,
+routing, DRC, LVS, levels, equivalence, the rtl check, all 24 gate-level
+runs, power, IR, coverage and mutants passing; the idle and
+half-injection power ratios (10.3% and 31.7%, r30, in the low-power configuration of specification 4.5); the static drop at 1.25
+times full load (r32: 1.88% VDD, 1.72% VSS against 3%); flat timing through every tile in both
+modes at both corners (r32). Flat timing reads setup -9.5 ps on 3
+endpoints in the top at loc4_in_vc[1], where sign-off passes, since it
+counts the port budgets from the mean arrival over the top and its tiles;
+it is listed in `signoff/pending`.
 
-Setup and output setup at the top were closed in r31 (+4.56 ps): two
-clock delay stages above four AXI address registers were the read paths'
-cause, and synthesis had merged the display rows' four link status
-registers into one at the east end of the die (DR-51), which an ECO split
-again.
+The top's last misses were closed in r32 by two ECO rounds on r31's
+routed database: a repeater at the middle of each of the eight slew
+nets' routed detours round the tiles (placed from
+`scripts/route_midpoints.py`), and strip 4's first three clock stages
+back to LVT after the repeaters moved a signal net off the track beside
+strip 4's clock feed, whose coupling had made almost a quarter of the feed's load
+(DR-52).
 
-Open at the top, each with its figure in `signoff/pending` or above:
+Open:
 
-- hold -13.4 ps at the slow corner on 2 endpoints into the display rows'
-  out_valid registers, and -1.1 ps at the fast corner on 1 endpoint at
-  router 7's local inputs (r31);
-- slew on 8 pins, worst 0.529 ns, on nets that cross tile column 0 round
-  the tiles: the global router gives no M7 capacity over a macro on its
+- `make signoff` end to end in one invocation and release 1.0. A new
+  build takes the flow's own repairs only: r31's and r32's rounds used
+  hand ECO lists named for this database (`flow/noc_fabric/eco_r31f_*.tcl`,
+  `eco_display_link.tcl`, `eco_r32g_slow.tcl`, and round H's swap list on
+  the command line), and r29's build from the flow ended with setup,
+  output setup, hold, port skew and slew misses before those rounds;
+- nets between the strips, the channels and the west column go round the
+  tiles, since the global router gives no M7 capacity over a macro on its
   top layer (DR-50). Handing it M8 without capacity routes over the tiles
-  on r29's placement, but two rebuilds with it overflowed in the west
-  column (r31x), so it is an option (`GRT_LAYERS_TCL`), off by default;
+  on r29's placement, but three rebuilds with it overflowed and did not
+  converge (r31x twice, r32t), so it is an option (`GRT_LAYERS_TCL`), off
+  by default, and its cause is not found;
+- a strip's clock arrival rests on the signal nets that the router lays
+  beside its feed (DR-52): the feeds have no spacing rule of their own;
 - ECO repairs time the nets they create without wires, so routing takes
-  back tens of picoseconds (DR-48); r31 counters it with setup uncertainty
-  at named register pins and by avoiding gate clones;
-- `make signoff` end to end in one invocation and release 1.0. The
-  hand-off views of both levels were built from the r30 layouts
-  (`make handoff-router_tile handoff-noc_fabric`).
+  back tens of picoseconds (DR-48).
+
+The hand-off views of both levels were built from the r30 layouts
+(`make handoff-router_tile handoff-noc_fabric`), not from r32's.
 
 ## Using the repository
 
@@ -125,8 +138,8 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make finish-router_tile`, `make views-router_tile`, `make finish-noc_fabric` | Build the tile to GDS, its views for the top, and the top (with its hold stage, `make hold-noc_fabric`) |
 | `make eco-router_tile`, `make eco-noc_fabric` | A round of repairs on the routed block against sign-off's extraction, its routing, and the final report and GDS again; the top's round first trims late clock delay chains and removes hold buffers that the fast corner no longer needs (ECO_REROUTE_ALL=1 takes every wire off, as the first round after the capped first routing needs) |
 | `make eco-repair-noc_fabric` | A second round on the routed top with its own extraction: fast-corner hold, then slew, setup and slow-corner hold, and routing |
-| `make eco-repair-noc_fabric` options | `ECO_REPAIR_FAST_STEPS`, `ECO_REPAIR_SLOW_STEPS` and `ECO_REPAIR_FAST_SETTINGS`, `ECO_REPAIR_SLOW_SETTINGS` (Tcl files of hand ECO lists, such as `flow/noc_fabric/eco_r31f_fast.tcl`), `ECO_BUFFER_LOADS`, `ECO_SETUP_UNCERTAINTY_PINS` with `ECO_SETUP_UNCERTAINTY`, `ECO_SETUP_ARGS`; steps include clone, reconnect, remove, remove_buffers and buffer_loads (flow/common/eco.tcl) |
-| `make eco-clock-vt-noc_fabric` | Clock cells of the strips that ECO_CLOCK_VT_ROOTS and ECO_CLOCK_VT_CELLS name swapped to SLVT on the routed top, with no new wire |
+| `make eco-repair-noc_fabric` options | `ECO_REPAIR_FAST_STEPS`, `ECO_REPAIR_SLOW_STEPS` and `ECO_REPAIR_FAST_SETTINGS`, `ECO_REPAIR_SLOW_SETTINGS` (Tcl files of hand ECO lists, such as `flow/noc_fabric/eco_r31f_fast.tcl`), `ECO_BUFFER_LOADS`, `ECO_SETUP_UNCERTAINTY_PINS` with `ECO_SETUP_UNCERTAINTY`, `ECO_SETUP_ARGS`; steps include clone, reconnect, remove, remove_buffers, clock_vt and buffer_loads (flow/common/eco.tcl); `scripts/route_midpoints.py` prints buffer_loads lines at the middle of routed nets |
+| `make eco-clock-vt-noc_fabric` | Clock cells of the strips that ECO_CLOCK_VT_ROOTS and ECO_CLOCK_VT_CELLS name swapped to SLVT (or to the flavour of ECO_CLOCK_VT_FLAVOR, such as L) on the routed top, with no new wire; the clock_vt step also runs in the fast session of `eco-repair-noc_fabric` |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then `make measure` (hours, outside CI) |
 | `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
 | `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
