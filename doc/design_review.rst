@@ -491,8 +491,15 @@ marked so.
        grt stage's parasitics estimate (900 gcells with it from the
        floorplan on, 1,950 from the grt stage on, r31x), so it is an
        option (GRT_LAYERS_TCL), off by default; r31's rounds E and F used
-       it to reroute the nets that crossed tile column 0.
-     - r31, global-route trials and round F; r31x, the top rebuilt with it
+       it to reroute the nets that crossed tile column 0. A third rebuild
+       (r32t, from synthesis with the layers at the grt stage) overflowed
+       257 to 2,891 gcells through nine rounds of extra iterations, along
+       the tiles' west edges and in the west column, and was stopped after
+       84 minutes; the same global route on r29's hold-stage database had
+       none. Still open; r32 repaired the detoured slew nets with
+       repeaters at their routed midpoints instead.
+     - r31, global-route trials and round F; r31x, the top rebuilt with
+       it; r32t
    * - DR-51
      - The display rows' four link status registers (link_up at the west
        port and east_link_up at the row's east end) became one in
@@ -525,4 +532,5 @@ marked so.
        latest stays 25.1 ps after the mean at the fast corner. Open for a
        new build: the feeds need a double-spacing rule, or the route over
        the tiles of DR-50, so that no neighbour sets their load.
-     - r32 round G's --only run; STA trials on its extraction; round H
+     - r32 round G's --only run; STA trials on its extraction; r32h's
+       whole run (port skew 40.5 ps slow, SIGNOFF PASS)

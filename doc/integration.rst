@@ -630,6 +630,7 @@ that gave it.
        ps fast).
      - r32h
    * - Release
-     - ``make signoff`` from a clean checkout in one invocation, the top's
-       hand-off views and release 1.0 are still to come.
+     - ``make signoff`` from a clean checkout in one invocation and
+       release 1.0 are still to come. The hand-off views of both levels
+       (``make views``) were built from the r32 layouts.
      - --

@@ -122,8 +122,11 @@ Open:
 - ECO repairs time the nets they create without wires, so routing takes
   back tens of picoseconds (DR-48).
 
-The hand-off views of both levels were built from the r30 layouts
-(`make handoff-router_tile handoff-noc_fabric`), not from r32's.
+The hand-off views of both levels were built from the r32 layouts
+(`make views` on 251097c, 3.6 minutes): for each level its GDS, abstract
+LEF, Liberty at the slow, typical and fast corners, the netlists with and
+without physical-only cells, sign-off's SPEF at each corner and the SDC
+of each mode, in `build/handoff/BLOCK/`. They are built, not committed.
 
 ## Using the repository
 
