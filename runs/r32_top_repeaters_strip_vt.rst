@@ -151,8 +151,14 @@ script counts the port budgets from the register nearest the mean
 arrival over the top and its tiles (u_tile_r0_c0's input slot 59, at
 615.9 ps), sign-off from the top's own registers, and the input runs
 through nine hold buffers. Flat timing is therefore a listed miss in
-signoff/pending. The power replays were started after the whole run;
-their figures are not in this record (r30's stand in the README).
+signoff/pending. Power (make power-ratios, then make power-instances, 4 threads, after
+the whole run): with each tile instance replayed from its own pins in
+the fabric bench, full load 106.69 mW, idle 10.2% (10.93 mW) and half
+injection 31.7% (33.86 mW: top's cells 5.14, tiles 28.72), both pass. The
+estimate that counts each tile at its own run reads idle 9.2% (10.94 of
+118.91 mW) and half injection 37.0% (43.97 mW) and fails; it counts all
+eight tiles at a loaded tile's figure and is not the measurement. Tile
+alone: idle 8.4% (1.09 of 12.98 mW).
 
 r32t: the top rebuilt with M7 over the tiles
 --------------------------------------------

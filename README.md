@@ -28,7 +28,7 @@ commit 5a41a43; two changes since arm the protocol checks once the reset
 has acted (specification 4.4) and register the OR of each router's
 events beside its tile (specification 3.5, DR-36 to DR-39). Half
 injection is 31.7% of full load, measured tile by tile in the low-power
-configuration that the power workloads use (specification 4.5, r30).
+configuration that the power workloads use (specification 4.5, r32).
 
 ## Targets and results
 
@@ -66,9 +66,9 @@ recorded in [runs/](runs/README.rst).
 | Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,468) | r29 tile; r32, cell_shares.py on 498373b |
 | Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29 tile; r32, scan_shift_sim.py on 498373b |
 | Four-state reset simulation | no control output unknown | pass: 61 of 61 control outputs known from cycle 4 after release | r32, reset_xcheck.py on 498373b |
-| Power, full load | recorded, no limit | tile 12.97 mW (r29); top with its tiles 118.72 mW in sign-off (each tile at its own run's figure), 106.63 mW with each tile instance replayed from the fabric's run | r30, signoff run and instance_power.py on cb3d85e |
-| Idle power | at most 15% of full load | 10.3% of the fabric (10.94 of 106.63 mW), each tile instance replayed, in the power workloads' low-power configuration; 13.0% by the estimate that counts each tile at its own run (15.38 of 118.72 mW); tile alone 12.7% (r29) | r30, instance_power.py and power_ratios.py on cb3d85e |
-| Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.85 of 106.63 mW; top's cells 5.13 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); at the reset values 38.7% (41.29 of 106.80 mW) | r30, instance_power.py on cb3d85e; reset values: r30, instance_power.py on 9ba129a |
+| Power, full load | recorded, no limit | tile 12.98 mW; top with its tiles 118.79 mW in sign-off (each tile at its own run's figure), 106.69 mW with each tile instance replayed from the fabric's run | r32, signoff run, power_ratios.py and instance_power.py on 498373b |
+| Idle power | at most 15% of full load | 10.2% of the fabric (10.93 of 106.69 mW), each tile instance replayed, in the power workloads' low-power configuration; 9.2% by the estimate that counts each tile at its own run (10.94 of 118.91 mW); tile alone 8.4% (1.09 of 12.98 mW) | r32, instance_power.py and power_ratios.py on 498373b |
+| Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.86 of 106.69 mW; top's cells 5.14 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); the estimate that counts all eight tiles at a loaded tile's run reads 37.0% (43.97 of 118.91 mW, power_ratios.py fails) and is not the measurement; at the reset values 38.7% (r30) | r32, instance_power.py and power_ratios.py on 498373b; reset values: r30, instance_power.py on 9ba129a |
 | Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r30): 6,807, after its rounds' hold repair with 20 ps at the tiles' clock pins (r29: 6,229); tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e (r32 on 498373b: the same VDD 1.88%, VSS 1.72%, top 1.19% at full load); tile r29 |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
@@ -88,7 +88,7 @@ committed flow on an empty build folder in r29 (setup +10.34 ps, hold
 run in r32 (498373b), with setup, hold, port skew, clock and signal slew,
 routing, DRC, LVS, levels, equivalence, the rtl check, all 24 gate-level
 runs, power, IR, coverage and mutants passing; the idle and
-half-injection power ratios (10.3% and 31.7%, r30, in the low-power configuration of specification 4.5); the static drop at 1.25
+half-injection power ratios (10.2% and 31.7%, r32, each tile instance replayed, in the low-power configuration of specification 4.5); the static drop at 1.25
 times full load (r32: 1.88% VDD, 1.72% VSS against 3%); flat timing through every tile in both
 modes at both corners (r32). Flat timing reads setup -9.5 ps on 3
 endpoints in the top at loc4_in_vc[1], where sign-off passes, since it
