@@ -121,6 +121,10 @@ Open:
   beside its feed (DR-52): the feeds have no spacing rule of their own;
 - ECO repairs time the nets they create without wires, so routing takes
   back tens of picoseconds (DR-48).
+- the project's power estimate that counts every tile at a loaded tile's
+  own run (`make power-ratios`) reads 37.0% at half injection and fails;
+  the measurement with each tile instance replayed passes (31.7%), and
+  both are listed with flat timing in `signoff/pending`.
 
 The hand-off views of both levels were built from the r32 layouts
 (`make views` on 251097c, 3.6 minutes): for each level its GDS, abstract
