@@ -24,6 +24,9 @@ if {[llength $::env(CORNERS)] < 2} {
 }
 load_design 4_1_cts.odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]

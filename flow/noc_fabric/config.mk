@@ -159,6 +159,19 @@ export CTS_REPAIR_SETUP_ONLY   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_MAX_BUFFER_PERCENT = 40
 
+# Setup repair must not clone a clock gate. In r33 it copied the AXI clock
+# gate, whose copy carries no generated clock, so that eight AXI
+# configuration gates were timed at the core clock's rate (-742 ps slow
+# at the tree, axi_wvalid to gen_config[5]'s enable).
+export SKIP_GATE_CLONING       = 1
+
+# The hold stage may use the kit's hold buffers (HB1xp67, HB2xp67), which
+# the platform's *xp* pattern bars. On r33's tree it put in 3,720 HB2xp67
+# in place of 6,522 BUFx2, with fast-corner hold +7.6 ps and slow-corner
+# setup TNS -108.6 ns against +8.6 ps and -106.5 ns, each read one corner
+# at a time. HB3xp67 and HB4xp67 cost setup (TNS -132.6 ns).
+export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
