@@ -11,8 +11,15 @@ create_clock -name core_clk -period 909 [get_ports clk]
 # The divider's clock gate passes the first core pulse of every two, so
 # axi_clk rises with core edges 1, 5, 9 and falls with edges 2, 6, 10. The
 # clock is defined on the gate's output rather than on the divider register.
+# The tree builder may copy the gate next to a far group of its sinks
+# (clone_N_u_axi_clock_gate.u_icg, r34: the eight configuration gates). A
+# copy shares the gate's clock and enable, so it carries the same clock.
+set axi_gate_outputs [get_pins {u_axi_clock_gate.u_icg/GCLK}]
+foreach pin [get_pins -quiet {clone_*_u_axi_clock_gate.u_icg/GCLK}] {
+    lappend axi_gate_outputs $pin
+}
 create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
-    -edges {1 2 5} [get_pins {u_axi_clock_gate.u_icg/GCLK}]
+    -edges {1 2 5} $axi_gate_outputs
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

@@ -12,8 +12,13 @@
 # the gate's own delay read as a hold miss of 104 ps on the AXI inputs
 # (r19).
 create_clock -name scan_clk -period 10000 [get_ports clk]
+# Copies of the gate that the tree builder made carry the same clock
+set axi_gate_outputs [get_pins {u_axi_clock_gate.u_icg/GCLK}]
+foreach pin [get_pins -quiet {clone_*_u_axi_clock_gate.u_icg/GCLK}] {
+    lappend axi_gate_outputs $pin
+}
 create_generated_clock -name axi_scan_clk -source [get_ports clk] -master_clock scan_clk \
-    -divide_by 1 [get_pins {u_axi_clock_gate.u_icg/GCLK}]
+    -divide_by 1 $axi_gate_outputs
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 

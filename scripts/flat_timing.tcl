@@ -107,7 +107,28 @@ foreach tile $tiles {
 # runs. OpenSTA then joins each boundary net's wires inside the tile to the
 # top's. A SPEF read after the first timing update is taken in only in part,
 # and the top's read last would drop the tiles' share of those nets.
+#
+# The port budgets count from the register nearest the mean clock arrival
+# over the top's own registers, as in sign-off, where the tiles are macros.
+# While the constraints are read, the register list that the budgets
+# measure leaves out the tiles' registers (r32: over top and tiles, the
+# reference sat 616 ps into a tile and read -9.5 ps where sign-off passed).
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set registers [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $registers
+    }
+    set own {}
+    foreach pin $registers {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $::tiles [lindex [split $name /] 0]] < 0} {
+            lappend own $pin
+        }
+    }
+    return $own
+}
 if {[catch {
     read_spef $top_spef
     foreach tile $tiles {
@@ -118,6 +139,8 @@ if {[catch {
 } message]} {
     cannot_run "reading parasitics or constraints failed: $message"
 }
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 
 # Generated clocks behind a clock gate
 # OpenSTA passes no edge through a clock gate whose test enable is held
@@ -251,7 +274,7 @@ puts $report "constraints    $sdc_file"
 puts $report "tiles          [llength $tiles]: $tiles"
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $reference ,] clock pin
-    puts $report [format "%-14s %s" "$clock budgets" "from $pin, the register nearest the mean arrival over top and tiles"]
+    puts $report [format "%-14s %s" "$clock budgets" "from $pin, the register nearest the mean arrival over the top's own registers"]
 }
 puts $report ""
 puts $report [format "%-14s %d, and %d without load" "unannotated" $unannotated $unloaded]

@@ -282,6 +282,9 @@ foreach step $::env(ECO_STEPS) {
             # gate clones of r31's round E drove their loads over wires that
             # the session did not see (161 ps on one, routed)
             set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+            if {[env_var_equals SKIP_GATE_CLONING 1] && "-skip_gate_cloning" ni $setup_args} {
+                lappend setup_args -skip_gate_cloning
+            }
             repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose {*}$setup_args
         }
         hold {

@@ -39,6 +39,10 @@ if {[env_var_equals CLOCK_TRUNK 1]} {
 }
 
 # Tree options
+# -apply_ndr none: with the builder's double spacing on the trees' root
+# nets, global routing took the rule off one net a round against gcells
+# that no rule frees (capacity 0 at the tiles' edges), 58 minutes in r33;
+# with the rules off it ended in 6.6 minutes.
 # -no_insertion_delay keeps the builder from balancing the top's registers
 # against the tiles' internal delay from their Liberty views: it chained
 # over 400 delay buffers, 1.7 ns on the AXI clock (r09). The tree is
@@ -50,6 +54,7 @@ set ::env(CTS_ARGS) [list \
     -sink_clustering_enable \
     -sink_clustering_size         20 \
     -sink_clustering_max_diameter 40 \
+    -apply_ndr                    none \
     -repair_clock_nets]
 if {[env_var_equals CLOCK_TRUNK 1]} {
     lappend ::env(CTS_ARGS) -clk_nets [join $::clock_trunk::tree_nets " "]

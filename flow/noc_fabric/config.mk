@@ -159,10 +159,9 @@ export CTS_REPAIR_SETUP_ONLY   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_MAX_BUFFER_PERCENT = 40
 
-# Setup repair must not clone a clock gate. In r33 it copied the AXI clock
-# gate, whose copy carries no generated clock, so that eight AXI
-# configuration gates were timed at the core clock's rate (-742 ps slow
-# at the tree, axi_wvalid to gen_config[5]'s enable).
+# Setup repair clones no gate, in the flow and in the ECO sessions. Gate
+# clones of r31's round E drove their loads over wires that the session
+# did not see (161 ps on one, routed).
 export SKIP_GATE_CLONING       = 1
 
 # The hold stage may use the kit's hold buffers (HB1xp67, HB2xp67), which
