@@ -31,41 +31,24 @@
     "sync": true
   },
   "bench": {
-    "top": "noc_fabric_tb",
+    "top": "router_tile_tb",
     "files": [
-      "rtl/fabric/activity_counters.sv",
-      "rtl/fabric/axi_slave.sv",
-      "rtl/fabric/display_input.sv",
-      "rtl/fabric/local_retime.sv",
-      "rtl/fabric/noc_fabric.sv",
-      "rtl/fabric/router_counters.sv",
-      "rtl/fabric/router_sideband.sv",
-      "tb/noc_tb_pkg.sv",
-      "tb/local_agent.sv",
-      "tb/flit_scoreboard.sv",
-      "tb/display_agent.sv",
-      "tb/axi_lite_master.sv",
-      "tb/noc_fabric_tb.sv"
+      "tb/router_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/bench"
-    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_r0_c2",
     "plusargs": [
-      "+test=uniform",
-      "+test=latency",
-      "+test=stream",
-      "+test=wake",
-      "+test=config",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=pulse",
+      "+test=straps",
+      "+test=south",
+      "+test=bypass",
+      "+test=sleep",
+      "+test=gate",
+      "+test=reset",
+      "+test=credits",
+      "+test=workload",
       "+test=idle",
-      "+test=half",
-      "+test=workload"
+      "+test=half"
     ]
   },
   "spec": "doc/specification.rst",

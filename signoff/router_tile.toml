@@ -12,7 +12,7 @@ gds   = "build/router_tile/results/asap7/router_tile/base/6_final.gds"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Full load: uniform random traffic saturating every local port, with the
+# Full load: uniform random traffic saturating all five inputs, with the
 # display bus streaming, over the window the workload run reports
 [power]
 workload = "test=workload"
@@ -80,13 +80,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace plain ones and the chains are stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Bench of the tile alone
-# ----------------------------------------------------------------------------
-# The fabric bench reaches the tile only through its positions in the 2x4
-# mesh, where the south port is tied off and some turns never occur.
-[[extra_bench]]
-top      = "router_tile_tb"
-files    = ["tb/router_tile_tb.sv"]
-plusargs = ["+test=straps", "+test=south", "+test=bypass", "+test=sleep", "+test=gate", "+test=reset", "+test=credits"]

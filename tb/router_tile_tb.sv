@@ -18,6 +18,7 @@ module router_tile_tb;
 
   localparam logic [24:0] EVER_ON_RESET = 25'h0050000;
   localparam int          ANY_ROUTE     = -2;
+  localparam int          ONWARD_ROUTE  = -3;
 
   // Sender wake styles
   localparam int STYLE_MESH  = 0;
@@ -367,7 +368,7 @@ module router_tile_tb;
   // ==========================================================================
 
   int         traffic_rate [PORTS];    // percent of cycles that start a packet
-  int         traffic_route [PORTS];   // forced route, -1 for XY, or ANY_ROUTE
+  int         traffic_route [PORTS];   // forced route, -1 for XY, ANY_ROUTE or ONWARD_ROUTE
   int         traffic_force [PORTS];   // percent of packets with the forced route
   int         traffic_max_length;
   logic [3:0] traffic_vcs [PORTS];
@@ -376,9 +377,12 @@ module router_tile_tb;
   int         sender_style [PORTS];
   bit         sender_hold [PORTS];
   int         wake_linger [PORTS];     // cycles of wake after the last flit
-  int         release_max [PORTS];     // receiver's slot release delay
+  int         release_min [PORTS];     // receiver's least slot release delay
+  int         release_max [PORTS];     // receiver's slot release delay, added at random
+  int         credit_delay [PORTS];    // cycles before a sender can spend a credit
   int         stall_rate [PORTS];      // percent of cycles without credit return
   int         display_rate;
+  bit         quiet_links;
   bit         checks_on;
 
   task automatic default_knobs();
@@ -391,12 +395,15 @@ module router_tile_tb;
       sender_style[p]  = STYLE_MESH;
       sender_hold[p]   = 1'b0;
       wake_linger[p]   = 0;
+      release_min[p]   = 0;
       release_max[p]   = 2;
+      credit_delay[p]  = 0;
       stall_rate[p]    = 0;
     end
     traffic_max_length   = 4;
     traffic_destinations = 8'hFF;
     display_rate         = 50;
+    quiet_links          = 1'b0;
   endtask
 
   // ==========================================================================
@@ -445,6 +452,9 @@ module router_tile_tb;
   int           release_tail [PORTS][VCS];
   int           counter_model [PORTS][VCS];
   int           owner [PORTS][VCS];
+  logic [3:0]   credit_pipe [PORTS][4];
+  int           taken [PORTS];
+  int           given [PORTS];
   bit           display_known;
   logic [127:0] display_last;
   int           delivered;
@@ -485,6 +495,9 @@ module router_tile_tb;
         receiver_extra[p][v]   = 0;
         counter_model[p][v]    = 0;
         owner[p][v]            = -1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        credit_pipe[p][k] = '0;
       end
     end
     display_known = 1'b0;
@@ -537,7 +550,11 @@ module router_tile_tb;
           end
           route = -1;
           if (traffic_route[p] != -1 && chance(traffic_force[p])) begin
-            route = (traffic_route[p] == ANY_ROUTE) ? random_below(PORTS) : traffic_route[p];
+            case (traffic_route[p])
+              ANY_ROUTE:    route = random_below(PORTS);
+              ONWARD_ROUTE: route = (p + 1 + random_below(PORTS - 1)) % PORTS;
+              default:      route = traffic_route[p];
+            endcase
           end
           make_packet(p, v, dest, 1 + random_below(traffic_max_length), route, 1'b0, 1'b0);
         end
@@ -569,12 +586,20 @@ module router_tile_tb;
         flits[idx].sent = c;
         active.push_back(idx);
         sender_credit[p][chosen]--;
+        taken[p]++;
         in_valid[p] = 1'b1;
         in_vc[p]    = 2'(chosen);
         in_head[p]  = flits[idx].head;
         in_tail[p]  = flits[idx].tail;
         in_route[p] = 3'(flits[idx].route);
         in_flit[p]  = flits[idx].data;
+      end else if (quiet_links) begin
+        in_valid[p] = 1'b0;
+        in_vc[p]    = '0;
+        in_head[p]  = 1'b0;
+        in_tail[p]  = 1'b0;
+        in_route[p] = '0;
+        in_flit[p]  = '0;
       end else begin
         in_valid[p] = 1'b0;
         in_vc[p]    = 2'(random_word());
@@ -625,9 +650,19 @@ module router_tile_tb;
     end
 
     // Display beats
+    // Quiet links idle at zero and hold display data between beats, as
+    // the registers of a neighbouring tile do, so that the power
+    // workloads see no pin activity that a mesh would not make
     disp_in_valid = rst_n && chance(display_rate);
-    disp_in_data  = {random_word(), random_word(), random_word(), random_word()};
-    scan_in       = 4'(random_word());
+    if (!quiet_links) begin
+      disp_in_data = {random_word(), random_word(), random_word(), random_word()};
+      scan_in      = 4'(random_word());
+    end else begin
+      scan_in = '0;
+      if (disp_in_valid) begin
+        disp_in_data = {random_word(), random_word(), random_word(), random_word()};
+      end
+    end
 
     // History of the inputs
     h_rst[slot(c)]          = rst_n;
@@ -712,6 +747,7 @@ module router_tile_tb;
         end
         flits[idx].arrived = c;
         delivered++;
+        given[o]++;
         if (o != flits[idx].route) begin
           fail($sformatf("flit %0d.%0d.%0d left on output %0d, routed to %0d", p, v, flits[idx].seq,
                          o, flits[idx].route));
@@ -763,7 +799,8 @@ module router_tile_tb;
         if (receiver_used[o][v] > DEPTH) begin
           fail($sformatf("output %0d VC %0d overran the receiver's %0d slots", o, v, DEPTH));
         end
-        receiver_release[o][v][release_tail[o][v] % RING] = c + 1 + random_below(release_max[o] + 1);
+        receiver_release[o][v][release_tail[o][v] % RING] = c + 1 + release_min[o]
+                                                            + random_below(release_max[o] + 1);
         release_tail[o][v]++;
       end
     end
@@ -790,10 +827,14 @@ module router_tile_tb;
         fail($sformatf("input %0d returned credits %b, expected %b", p, h_in_credit[slot(k)][p], expected));
       end
     end
-    // Senders count the credits
+    // Senders count the credits, some of them a few cycles late
     for (int p = 0; p < PORTS; p++) begin
+      for (int n = 3; n > 0; n--) begin
+        credit_pipe[p][n] = credit_pipe[p][n - 1];
+      end
+      credit_pipe[p][0] = in_credit[p];
       for (int v = 0; v < VCS; v++) begin
-        if (in_credit[p][v]) begin
+        if (credit_pipe[p][credit_delay[p]][v]) begin
           sender_credit[p][v]++;
           if (sender_credit[p][v] > DEPTH) begin
             fail($sformatf("input %0d VC %0d returned more than %0d credits", p, v, DEPTH));
@@ -1138,6 +1179,10 @@ module router_tile_tb;
     record_on       = 1'b0;
     compare_on      = 1'b0;
     delivered       = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      taken[p] = 0;
+      given[p] = 0;
+    end
     bypass_count     = 0;
     wake_count = 0;
     for (int i = 0; i < HISTORY; i++) begin
@@ -1439,6 +1484,48 @@ module router_tile_tb;
       drain(400);
       traffic_destinations = 8'hFF;
     end
+    check_consecutive_grants();
+  endtask
+
+  // A VC is granted in consecutive cycles. Its second flit waits in the
+  // buffer behind a head that has no credit, and goes to an ever-on output
+  // that saw no demand in the cycle before, so only the output's awake
+  // state lets it move in the cycle after the head.
+  task automatic check_consecutive_grants();
+    cfg_ever_on = EVER_ON_RESET | 25'h1F00000;
+    for (int p = 0; p < PORTS; p++) begin
+      release_max[p] = 1;
+    end
+    step(10);
+    for (int o = 0; o < PORTS; o++) begin
+      int p;
+      int v;
+      int blocked;
+      int first;
+      int second;
+      p       = (o + 1) % PORTS;
+      blocked = (o + 2) % PORTS;
+      v       = random_below(VCS);
+
+      // Credits of the blocked output used up
+      stall_rate[blocked] = 100;
+      for (int n = 0; n < DEPTH; n++) begin
+        make_packet(p, v, random_below(8), 1, blocked, 1'b0, 1'b0);
+      end
+      step(20);
+
+      first  = flits.size();
+      make_packet(p, v, random_below(8), 1, blocked, 1'b0, 1'b0);
+      second = flits.size();
+      make_packet(p, v, random_below(8), 1, o, 1'b0, 1'b0);
+      step(20);
+      stall_rate[blocked] = 0;
+      drain(100);
+      if (flits[second].arrived != flits[first].arrived + 1) begin
+        fail($sformatf("input %0d VC %0d: flit to output %0d left %0d cycles after the flit it queued behind, 1 expected (specification 2.5)",
+                       p, v, o, flits[second].arrived - flits[first].arrived));
+      end
+    end
   endtask
 
   // Idle counts kept while a port's sleepable domains sleep, probed after a
@@ -1481,24 +1568,262 @@ module router_tile_tb;
   endtask
 
   // ==========================================================================
+  // Power workloads
+  // ==========================================================================
+
+  // Each input streams straight through the tile
+  int through [PORTS] = '{SOUTH, WEST, NORTH, EAST, LOCAL};
+
+  function automatic string number_text(real value);
+    if (value == real'($rtoi(value))) begin
+      return $sformatf("%0d", $rtoi(value));
+    end
+    return $sformatf("%0.2f", value);
+  endfunction
+
+  // Reset at the register reset values, then the configuration that
+  // software writes for the power workloads: every domain may sleep, after
+  // one idle cycle
+  task automatic power_on(int x, int y);
+    cfg_gate_enable = 1'b1;
+    cfg_idle_cycles = 4'd4;
+    cfg_ever_on     = EVER_ON_RESET;
+    apply_reset(4, x, y);
+    quiet_links  = 1'b1;
+    display_rate = 0;
+    step(6);
+    cfg_idle_cycles = 4'd0;
+    step(6);
+    cfg_ever_on = '0;
+    step(6);
+  endtask
+
+  // Mesh neighbours on every side: a credit waits two cycles for the
+  // sender's allocation and crossbar, and a receiver frees its slot one
+  // cycle after its own grant, so that each credit loop takes five cycles
+  task automatic mesh_neighbours();
+    for (int p = 0; p < PORTS; p++) begin
+      sender_style[p] = (p == LOCAL) ? STYLE_LOCAL : STYLE_MESH;
+      credit_delay[p] = 2;
+      send_rate[p]    = 100;
+      wake_linger[p]  = 0;
+      release_min[p]  = 1;
+      release_max[p]  = 0;
+      stall_rate[p]   = 0;
+    end
+  endtask
+
+  // A domain that wakes because GATE_EN falls counts as a wake-up, so
+  // clearing GATE_EN on an idle tile wakes each sleeping domain once
+  task automatic sleep_census(int expected, string what);
+    logic [DOMAINS-1:0] woke;
+    int                 wakes;
+    woke  = '0;
+    wakes = 0;
+    cfg_gate_enable = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      step(1);
+      woke  |= event_wake;
+      wakes += $countones(event_wake);
+    end
+    cfg_gate_enable = 1'b1;
+    if (wakes != expected || $countones(woke) != expected) begin
+      fail($sformatf("GATE_EN cleared %s: %0d wake-ups over domains %h, %0d domains asleep expected (specification 2.8)",
+                     what, wakes, woke, expected));
+    end
+  endtask
+
+  // Least rate over the inputs and outputs while every input streams the
+  // given classes through the tile, each class kept six flits deep
+  task automatic measure_streams(logic [3:0] classes, int window, output real least);
+    int taken_start [PORTS];
+    int given_start [PORTS];
+    int start_cycle;
+    for (int n = 0; n < 50 + window; n++) begin
+      if (n == 50) begin
+        start_cycle = cycle;
+        taken_start = taken;
+        given_start = given;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          while (classes[v] && pending_size(p, v) < 6) begin
+            make_packet(p, v, random_below(8), 1 + random_below(traffic_max_length), through[p], 1'b0, 1'b0);
+          end
+        end
+      end
+      step(1);
+    end
+    least = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate  = real'(taken[p] - taken_start[p]) * 1000.0 / real'(cycle - start_cycle);
+      least = (rate < least) ? rate : least;
+      rate  = real'(given[p] - given_start[p]) * 1000.0 / real'(cycle - start_cycle);
+      least = (rate < least) ? rate : least;
+    end
+    drain(200);
+  endtask
+
+  // Full load: every input saturated with uniform random traffic, each flit
+  // to one of the four other ports, and the display bus streaming
+  task automatic test_workload();
+    int  given_start [PORTS];
+    int  start_cycle;
+    int  total;
+    real rate;
+    real two_class;
+    real one_class;
+
+    power_on(2, 0);
+    mesh_neighbours();
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_rate[p]  = 100;
+      traffic_route[p] = ONWARD_ROUTE;
+      traffic_force[p] = 100;
+    end
+    display_rate = 100;
+    step(200);
+
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    start_cycle = cycle;
+    given_start = given;
+    step(800);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    total = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      total += given[o] - given_start[o];
+    end
+    rate = real'(total) * 1000.0 / real'(cycle - start_cycle);
+    $display("FIGURE workload_flits_per_kcycle %s", number_text(rate));
+
+    display_rate = 0;
+    drain(400);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_force[p] = 0;
+      traffic_route[p] = -1;
+    end
+
+    // Link throughput with one and with two message classes
+    measure_streams(4'b0101, 1000, two_class);
+    if (two_class < 1000.0) begin
+      fail($sformatf("two classes carry %0.1f flits per 1000 cycles on the least link, 1000 expected (specification 2.7)",
+                     two_class));
+    end
+    measure_streams(4'b0001, 1000, one_class);
+    if (one_class < 799.0 || one_class > 801.0) begin
+      fail($sformatf("one class carries %0.1f flits per 1000 cycles on the least link, 800 expected (specification 2.7)",
+                     one_class));
+    end
+    $display("FIGURE link_flits_per_kcycle %s", number_text(two_class));
+    $display("FIGURE single_class_flits_per_kcycle %s", number_text(one_class));
+  endtask
+
+  // Idle tile in the low-power configuration, with the sleep census before
+  // and after, then one flit from every input into its sleeping buffers
+  task automatic test_idle();
+    int activity;
+    int caught;
+
+    // Local VC0 and VC2 stay awake at the reset configuration
+    power_on(2, 0);
+    cfg_idle_cycles = 4'd4;
+    cfg_ever_on     = EVER_ON_RESET;
+    step(60);
+    sleep_census(23, "at the reset configuration");
+    cfg_idle_cycles = 4'd0;
+    cfg_ever_on     = '0;
+    step(100);
+
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    activity = 0;
+    for (int n = 0; n < 1000; n++) begin
+      step(1);
+      activity += int'(out_valid != '0) + int'(out_wake != '0) + int'(in_credit != '0) + int'(disp_out_valid)
+                  + int'(event_bypass != '0) + int'(event_wake != '0);
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (activity != 0) begin
+      fail($sformatf("%0d cycles with activity on the outputs of an idle tile", activity));
+    end
+    sleep_census(25, "after the idle window");
+
+    // Each flit arrives one cycle after its wake and meets a sleeping buffer
+    step(20);
+    for (int p = 0; p < PORTS; p++) begin
+      sender_style[p] = STYLE_LOCAL;
+      make_packet(p, random_below(VCS), random_below(8), 1, (p + 1) % PORTS, 1'b1, 1'b0);
+    end
+    caught = 0;
+    for (int n = 0; n < 12; n++) begin
+      step(1);
+      caught += $countones(event_bypass);
+    end
+    if (caught != PORTS) begin
+      fail($sformatf("%0d bypass captures for one flit into each sleeping input, %0d expected", caught, PORTS));
+    end
+    drain(100);
+
+    // No domain sleeps before IDLE_CYCLES idle cycles after a reset
+    cfg_idle_cycles = 4'd15;
+    cfg_ever_on     = '0;
+    apply_reset(4, 2, 0);
+    step(6);
+    sleep_census(0, "six cycles after reset with IDLE_CYCLES 15");
+    step(40);
+    sleep_census(25, "after 40 idle cycles with IDLE_CYCLES 15");
+  endtask
+
+  // Half injection at the local input, one flit every other cycle on
+  // average, with the mesh inputs idle
+  task automatic test_half();
+    int  taken_start;
+    int  start_cycle;
+    real rate;
+
+    power_on(1, 1);
+    mesh_neighbours();
+    traffic_rate[LOCAL]  = 20;
+    traffic_route[LOCAL] = ONWARD_ROUTE;
+    traffic_force[LOCAL] = 100;
+    step(200);
+
+    $display("FIGURE half_start_ns %0.1f", $realtime);
+    start_cycle = cycle;
+    taken_start = taken[LOCAL];
+    step(1000);
+    $display("FIGURE half_end_ns %0.1f", $realtime);
+    rate = real'(taken[LOCAL] - taken_start) * 1000.0 / real'(cycle - start_cycle);
+    $display("half injection: %0.1f flits per 1000 cycles on the local input", rate);
+    if (rate < 400.0 || rate > 600.0) begin
+      fail($sformatf("the local input took %0.1f flits per 1000 cycles at half injection", rate));
+    end
+    drain(400);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin : sequence_main
     step(3);
     case (test_name)
-      "straps":  test_straps();
-      "south":   test_south();
-      "bypass":  test_bypass();
-      "sleep":   test_sleep();
-      "reset":   test_reset();
-      "credits": test_credits();
-      "gate":    test_gate();
-      default:   fail({"unknown test ", test_name});
+      "straps":   test_straps();
+      "south":    test_south();
+      "bypass":   test_bypass();
+      "sleep":    test_sleep();
+      "reset":    test_reset();
+      "credits":  test_credits();
+      "gate":     test_gate();
+      "workload": test_workload();
+      "idle":     test_idle();
+      "half":     test_half();
+      default:    fail({"unknown test ", test_name});
     endcase
     step(5);
     $display("%s: %0d flits delivered, %0d bypass captures, %0d wake-ups", test_name, delivered,
              bypass_count, wake_count);
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && delivered > 0) begin
       $display("BENCH PASS");
     end else begin
