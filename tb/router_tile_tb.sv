@@ -693,9 +693,8 @@ module router_tile_tb;
     h_event_wake[slot(c)]   = event_wake;
     h_event_bypass[slot(c)] = event_bypass;
 
-    if (scan_out !== 4'b0000) begin
-      fail($sformatf("scan_out is %b, not tied low", scan_out));
-    end
+    // scan_out is not judged. The RTL ties it low, but the layout stitches
+    // the chains onto it, so the final netlist drives it from flops.
     if (event_flit !== out_valid) begin
       fail($sformatf("event_flit %b differs from the output valid bits %b", event_flit, out_valid));
     end
