@@ -650,10 +650,11 @@ module router_tile_tb;
     end
 
     // Display beats
-    // Quiet links idle at zero and hold display data between beats, as
-    // the registers of a neighbouring tile do, so that the power
-    // workloads see no pin activity that a mesh would not make
     disp_in_valid = rst_n && chance(display_rate);
+
+    // Quiet links idle at zero and hold display data between beats, as a
+    // neighbouring tile's registers do, so that the power workloads see no
+    // pin activity that a mesh would not make
     if (!quiet_links) begin
       disp_in_data = {random_word(), random_word(), random_word(), random_word()};
       scan_in      = 4'(random_word());
@@ -1580,9 +1581,6 @@ module router_tile_tb;
     return $sformatf("%0.2f", value);
   endfunction
 
-  // Reset at the register reset values, then the configuration that
-  // software writes for the power workloads: every domain may sleep, after
-  // one idle cycle
   task automatic power_on(int x, int y);
     cfg_gate_enable = 1'b1;
     cfg_idle_cycles = 4'd4;
@@ -1590,6 +1588,11 @@ module router_tile_tb;
     apply_reset(4, x, y);
     quiet_links  = 1'b1;
     display_rate = 0;
+  endtask
+
+  // Written by software after reset for the power workloads: every domain
+  // may sleep, after one idle cycle
+  task automatic low_power_configuration();
     step(6);
     cfg_idle_cycles = 4'd0;
     step(6);
@@ -1675,6 +1678,7 @@ module router_tile_tb;
     real one_class;
 
     power_on(2, 0);
+    low_power_configuration();
     mesh_neighbours();
     for (int p = 0; p < PORTS; p++) begin
       traffic_rate[p]  = 100;
@@ -1726,12 +1730,9 @@ module router_tile_tb;
 
     // Local VC0 and VC2 stay awake at the reset configuration
     power_on(2, 0);
-    cfg_idle_cycles = 4'd4;
-    cfg_ever_on     = EVER_ON_RESET;
     step(60);
     sleep_census(23, "at the reset configuration");
-    cfg_idle_cycles = 4'd0;
-    cfg_ever_on     = '0;
+    low_power_configuration();
     step(100);
 
     $display("FIGURE idle_start_ns %0.1f", $realtime);
@@ -1781,6 +1782,7 @@ module router_tile_tb;
     real rate;
 
     power_on(1, 1);
+    low_power_configuration();
     mesh_neighbours();
     traffic_rate[LOCAL]  = 20;
     traffic_route[LOCAL] = ONWARD_ROUTE;
