@@ -558,7 +558,7 @@ marked so.
      - r33 (runs/r33_clean_build.rst)
    * - DR-54
      - At a release, sign-off counts the mutants that the design's own
-       bench catches. The tile's own bench is the fabric bench, which
+       bench catches. The tile's bench was the fabric bench, which
        caught 19 of 30 drawn mutants (bar 85%). Eight of the rest sit on
        the south port, tied off at every tile position of the 2x4 mesh,
        on the mesh inputs' bypass registers, which a neighbour's early
@@ -568,7 +568,10 @@ marked so.
      - The fabric bench checks that the display data holds between beats
        and that an ever-on domain keeps its idle count behind a closed
        control gate, which catches three more (22 of 30 on r33's mutant
-       harness). Open: the tile bench must become the tile's own bench,
-       with the power workloads in it, for the bar to be reachable.
+       harness). The bench of the tile alone (router_tile_tb) is now the
+       tile's only bench, with the full-load, idle and half-injection
+       workloads in it, and it catches all 30 drawn mutants and all 20 in
+       control.
      - r33 tile runs on 240bc0b (plain and --release); mutant harness
-       rerun on e6b3893
+       rerun on e6b3893; tile bench: --only
+       design,bench,coverage,mutants on d6a06c2

@@ -640,6 +640,17 @@ tile's netlist from its own pins in the fabric's run, and the top's own
 cells come from the sign-off power runs of the same bench on the routed
 top, at the typical corner over each workload's window.
 
+The tile's own sign-off run takes its power from the bench of the tile
+alone, whose three workloads use the same configuration. At full load
+all five inputs are saturated with uniform random traffic, each flit
+bound for one of the four other ports, and the display bus streams. At
+half injection the local input takes one flit every other cycle on
+average while the mesh inputs are idle. No tile of the 2x4 mesh carries
+this full load, since its south port is tied off, so these figures
+describe the tile and not the fabric. On the current routed tile they
+read 16.00 mW at full load, 1.09 mW idle (6.8%) and 3.95 mW at half
+injection (24.7%).
+
 The workloads run in the low-power configuration that software writes
 after reset: IDLE_CYCLES 0, so that a domain sleeps after one idle cycle,
 and EVER_ON 0, so that the local VC0 and VC2 may sleep too. The reset

@@ -24,9 +24,9 @@ ECO lists named for that database. **Not signed off as a release:**
 release 1.0 is not out. In r33's clean build the top stopped at its
 global-routing stage; with the stage's antenna repair skipped it reached
 its first routed GDS, and its ECO rounds are still to run (see Closed
-and open), and
-at a release the tile's mutants count the fabric bench alone, which
-cannot reach eight of the drawn mutants. The RTL was frozen at
+and open). The tile is judged by its own bench, which is the one a
+release counts, and which catches all 30 drawn mutants and all 20 in
+control. The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
 has acted (specification 4.4) and register the OR of each router's
 events beside its tile (specification 3.5, DR-36 to DR-39). Half
@@ -56,9 +56,9 @@ recorded in [runs/](runs/README.rst).
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r33, signoff run on 240bc0b |
 | Top, clean build | routed to GDS | stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005 after the stage's antenna repair) on b02c426; with that repair skipped the stage passed (51.5 minutes) and the capped first detailed routing left 12,163 violations, for the ECO rounds; 6,522 hold buffers at the hold stage (r29: 4,396), 727 of them behind the display inputs in the west column's middle | r33 on b02c426 and 60a904b |
 | Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile bench; the fabric bench alone, which is what a release counts: 19 of 30 (63.3%) and 15 of 20, 22 of 30 and 17 of 20 with the checks of e6b3893 on the same harness; eight of the drawn mutants cannot show at the fabric's pins | r33, signoff run on 240bc0b; harness rerun on e6b3893 |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 by the tile's own bench, the only one a release counts (the fabric bench, the tile's bench before, caught 22 of 30 and 17 of 20, since eight drawn mutants cannot show at the fabric's pins) | --only design,bench,coverage,mutants on d6a06c2; fabric bench: r33 harness on e6b3893 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all (28 of 30), 85.0% in control (17 of 20); the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r32, signoff run on 498373b |
-| Coverage, tile | 90% of lines and branches | 100%, 100% with both benches; 99.7% and 99.1% by the fabric bench alone | r33, signoff run on 240bc0b |
+| Coverage, tile | 90% of lines and branches | 100%, 100% by the tile's own bench | --only design,bench,coverage,mutants on d6a06c2 |
 | Coverage, top | 90% of lines and branches | 99.7%, 99.5% (one exclusion) | r32, signoff run on 498373b |
 | Buffered hop latency | at most 5 cycles | 3 | bench latency, 4de3ce0 |
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
@@ -70,9 +70,9 @@ recorded in [runs/](runs/README.rst).
 | Flops behind clock gates | at least 85% | tile 97.4% (7,378 of 7,573), top with its tiles 97.5% (63,822 of 65,468) | r29 tile; r32, cell_shares.py on 498373b |
 | Scan shift through every chain | all chains | tile 4 of 4, top 36 of 36 with the tile chains inside | r29 tile; r32, scan_shift_sim.py on 498373b |
 | Four-state reset simulation | no control output unknown | pass: 61 of 61 control outputs known from cycle 4 after release | r32, reset_xcheck.py on 498373b |
-| Power, full load | recorded, no limit | tile 12.98 mW; top with its tiles 118.79 mW in sign-off (each tile at its own run's figure), 106.69 mW with each tile instance replayed from the fabric's run | r32, signoff run, power_ratios.py and instance_power.py on 498373b |
-| Idle power | at most 15% of full load | 10.2% of the fabric (10.93 of 106.69 mW), each tile instance replayed, in the power workloads' low-power configuration; 9.2% by the estimate that counts each tile at its own run (10.94 of 118.91 mW); tile alone 8.4% (1.09 of 12.98 mW) | r32, instance_power.py and power_ratios.py on 498373b |
-| Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.86 of 106.69 mW; top's cells 5.14 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); the estimate that counts all eight tiles at a loaded tile's run reads 37.0% (43.97 of 118.91 mW, power_ratios.py fails) and is not the measurement; at the reset values 38.7% (r30) | r32, instance_power.py and power_ratios.py on 498373b; reset values: r30, instance_power.py on 9ba129a |
+| Power, full load | recorded, no limit | tile 16.00 mW in its own bench's full load (all five inputs saturated; 12.98 mW when u_tile_r0_c2 of the fabric bench stood for it); top with its tiles 118.79 mW in sign-off (each tile at its own run's figure), 106.69 mW with each tile instance replayed from the fabric's run | r32, signoff run, power_ratios.py and instance_power.py on 498373b; tile: --only power on d198518 |
+| Idle power | at most 15% of full load | 10.2% of the fabric (10.93 of 106.69 mW), each tile instance replayed, in the power workloads' low-power configuration; 9.2% by the estimate that counts each tile at its own run (10.94 of 118.91 mW); tile alone 8.4% (1.09 of 12.98 mW); the tile's own bench 6.8% (1.09 of 16.00 mW) | r32, instance_power.py and power_ratios.py on 498373b; tile bench: power_ratios.py on d198518 |
+| Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.86 of 106.69 mW; top's cells 5.14 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); the estimate that counts all eight tiles at a loaded tile's run reads 37.0% (43.97 of 118.91 mW, power_ratios.py fails) and is not the measurement; at the reset values 38.7% (r30); the tile's own bench, its local input at half injection, 24.7% (3.95 of 16.00 mW) | r32, instance_power.py and power_ratios.py on 498373b; reset values: r30, instance_power.py on 9ba129a; tile bench: power_ratios.py on d198518 |
 | Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r30): 6,807, after its rounds' hold repair with 20 ps at the tiles' clock pins (r29: 6,229); tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e (r32 on 498373b: the same VDD 1.88%, VSS 1.72%, top 1.19% at full load); tile r29 |
 | Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
@@ -83,7 +83,8 @@ recorded in [runs/](runs/README.rst).
 
 Closed: the specification and interface, the protocol models, the reference
 model, the whole RTL at full size and its freeze (specification 4.4), the
-testbench at both levels with a bench of the tile alone, full scan with its
+testbench at both levels, the tile's being its own bench with the power
+workloads in it (router_tile_tb), full scan with its
 shift simulation through every chain, the four-state reset simulation, and
 **the router tile: SIGNOFF PASS** on its whole run, rebuilt from the
 committed flow on an empty build folder in r29 (setup +10.34 ps, hold
@@ -119,12 +120,6 @@ Open:
   left no routes for its parasitics estimate (EST-0005); the top now
   skips that repair (60a904b). The cause of the larger input-port class
   is not found;
-- at a release the tile's mutants count the fabric bench alone: 22 of 30
-  (bar 26) with the checks of e6b3893, since eight drawn mutants sit on
-  the south port (tied off at every position of the mesh), the mesh
-  inputs' bypass registers (never filled) or turns that X-then-Y routing
-  never takes. Making the tile bench the tile's own bench needs the power
-  workloads in it;
 - one `make signoff` in one line does not fit a working session at 14
   cores (r33: the tile took 2 hours 17 minutes to its repaired GDS, and
   r29's top needed two ECO rounds after its first routing, the second an
