@@ -647,7 +647,11 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     }
     utl::info FLW 977 "ECO takes the wires off all $cleared routed signal nets."
 }
-global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+set route_args $::env(ECO_GLOBAL_ROUTE_ARGS)
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+    lappend route_args -resistance_aware
+}
+global_route -end_incremental {*}$route_args
 
 if {$::env(ECO_ROUTE)} {
     # The detailed router takes its layers from set_routing_layers. The

@@ -180,6 +180,11 @@ export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*
 # reaches from the halo. Global routing therefore hands its result on with
 # the congestion, and the detailed router judges it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Layers by resistance: without it, nets of 300 to 600 um out of the west
+# column went on M2 and M3 (r34: 601 ps of wire on the core reset's
+# place8216 net, 815 ps on an AXI decode net), and the first ECO session
+# read setup -876.8 ps on that routing.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # The platform has no diode cell and the kit no antenna rule. After a
 # congested global route, the stage's antenna repair (0 violations) left
