@@ -45,7 +45,7 @@ all: finish-router_tile views-router_tile finish-noc_fabric
 # ----------------------------------------------------------------------------
 define stage_rule
 .PHONY: $(1)-$(2)
-$(1)-$(2): $(if $(filter noc_fabric,$(2)),views-router_tile $(if $(filter route finish,$(1)),hold-noc_fabric))
+$(1)-$(2): $(if $(filter noc_fabric,$(2)),views-router_tile $(if $(filter route finish,$(1)),grt-noc_fabric))
 	$$(call orfs,$(2)) $(1)
 endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(block)))))
@@ -64,6 +64,18 @@ $(call results,noc_fabric)/4_1_cts.odb: cts-noc_fabric ;
 $(call results,noc_fabric)/4_2_hold.odb: flow/common/hold_repair.tcl $(call results,noc_fabric)/4_1_cts.odb
 	$(call orfs,noc_fabric) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl CORNERS='slow fast' \
 	    RUN_LOG_NAME_STEM=4_2_hold
+
+# The top's global routing repairs slew, capacitance and setup on its own
+# parasitics, with the slow corner alone: with both corners loaded, the
+# divided AXI clock mixes their latencies. On r34's routes the repair took
+# setup from -577.1 ps to -68.4 ps (TNS -35.9 ns to -72 ps) and slew
+# misses from 1,042 to 18, read at the slow corner on global-routing
+# parasitics.
+.PHONY: grt-noc_fabric
+grt-noc_fabric: $(call results,noc_fabric)/5_1_grt.odb
+
+$(call results,noc_fabric)/5_1_grt.odb: $(call results,noc_fabric)/4_2_hold.odb
+	$(call orfs,noc_fabric) grt CORNERS=slow SKIP_INCREMENTAL_REPAIR=0
 
 # ----------------------------------------------------------------------------
 # Tile views for the top

@@ -153,7 +153,8 @@ export HOLD_SLACK_MARGIN      = 10
 
 # The tree stage repairs setup alone, hold is repaired in a session of its
 # own with both corners (hold_repair.tcl, 'make hold-noc_fabric'), and
-# global routing repairs nothing. The top needs 7,500 to 8,800 hold
+# global routing repairs at the slow corner alone ('make grt-noc_fabric'
+# sets SKIP_INCREMENTAL_REPAIR to 0 for it). The top needs 7,500 to 8,800 hold
 # buffers (r23), over the resizer's default of 20% of its cells.
 export CTS_REPAIR_SETUP_ONLY   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
