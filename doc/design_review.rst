@@ -575,3 +575,22 @@ marked so.
      - r33 tile runs on 240bc0b (plain and --release); mutant harness
        rerun on e6b3893; tile bench: --only
        design,bench,coverage,mutants on d6a06c2
+   * - DR-55
+     - The top's tree builder copies the AXI clock gate next to the eight
+       configuration gates. With the generated clock on the gate's own
+       output only, the copy passes the core clock, so the configuration
+       registers are timed at the core rate (-742 ps at the tree, r33 and
+       r34), the tree stage's setup repair chases those paths, and the
+       hold stage times them on the wrong clock. The same builds routed
+       long west-column nets on M2 and M3 (up to 815 ps of wire) and spent
+       58 minutes of global routing taking non-default rules off clock
+       nets one at a time.
+     - serious
+     - Both mode files put the AXI clock on every copy of the gate
+       (clone_*_u_axi_clock_gate.u_icg). The trees carry no non-default
+       rule, global routing assigns layers by resistance and repairs
+       slew and setup at the slow corner alone, and the hold stage may
+       use the kit's HB1xp67 and HB2xp67 hold cells: 2,167 hold buffers
+       against 6,522, setup -68.4 ps and 18 slew misses at global
+       routing against -980.6 ps and 1,238.
+     - r34 (runs/r34_tile_bench_top_routing.rst)

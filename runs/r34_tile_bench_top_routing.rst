@@ -1,0 +1,136 @@
+=======================================================================
+r34 Tile release pass, and the top's congestion traced to four causes
+=======================================================================
+
+The tile kept r33's layout and took its own bench, and the top was laid
+out again from r33's placement after four causes of r33's stall were
+found in the tree, hold and global-routing stages. The top ran in a
+worktree whose build folder holds r33's results, on 10 threads, and the
+tile's sign-off runs beside it on 4.
+
+Tile
+----
+
+The bench of the tile alone (``tb/router_tile_tb.sv``) is now the tile's
+only bench, with full-load, idle and half-injection runs of its own
+(b5e0356 to 158f73e, merged in b055449). The fabric bench remains the
+top's bench. Its sign-off runs on r33's routed tile:
+
+::
+
+   signoff run signoff/router_tile.toml --record -j 4        (b055449)
+   SIGNOFF PASS router_tile: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/router_tile.toml --release -j 4       (8298036)
+   SIGNOFF PASS router_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+The release counts the tile's own bench for mutants and coverage. The
+table compares the figures that the bench sets with r33's.
+
+============================ ===================== =====================
+Figure                       r33 (fabric bench)    r34 (tile bench)
+============================ ===================== =====================
+Mutants, all / control       63.3% / 75% at a      100% / 100%
+                             release (19 of 30)
+Coverage, lines / branches   99.7% / 99.1%         100% / 100%
+Bench runs                   11                    10 (6.4 s in all)
+Power, full load             12.98 mW              16.00 mW
+Drop at full load            0.33%                 0.39%
+Setup, func, SS              +10.31 ps             +10.31 ps
+Hold, func, FF               +6.44 ps              +6.44 ps
+============================ ===================== =====================
+
+The tile's full load now saturates all five inputs, which no tile of the
+2x4 mesh sees (its south port is tied off), so the tile's power rose to
+16.00 mW. runs/signoff.csv holds the new figures (8298036).
+
+Top: causes
+-----------
+
+r33's top put in 6,522 hold buffers, spent 58 minutes in global routing
+and left 452 overflow, and its first ECO session read setup -1,787.7 ps.
+Four causes were found, each read from the paths and the logs.
+
+1. **A copy of the AXI clock gate.** The tree builder copies
+   ``u_axi_clock_gate.u_icg`` next to the eight configuration gates, 175 um
+   from the gate (``clone_1_u_axi_clock_gate.u_icg``, net
+   ``clonenet_1_axi_clk``). With no generated clock on the copy, the
+   configuration gates were timed at the core clock's rate:
+
+   ::
+
+      Startpoint: axi_wvalid (input port clocked by axi_clk)
+      Endpoint: u_axi_slave/gen_config[5].u_config_gate.u_icg
+      1316.5 ^ clone_1_u_axi_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+      -742.4   slack (VIOLATED)
+
+   The tree stage's setup repair chased these paths, and the hold stage
+   timed the configuration registers on the wrong clock. Neither
+   ``set_dont_touch`` (ODB-0370: the builder disconnects the gate's clock
+   pin) nor the setup repair's ``-skip_gate_cloning`` stops the copy, which
+   the builder makes before its trees. Both mode files now put the AXI
+   clock on every copy of the gate (94e309f).
+2. **Hold cells.** The platform's ``*xp*`` pattern bars the kit's hold
+   cells. On r33's tree, judged one corner at a time with placement
+   estimates, HB1xp67 and HB2xp67 gave 3,720 cells against 6,522 at equal
+   hold (+7.6 ps fast) and setup TNS (-108.6 against -106.5 ns slow);
+   HB3xp67 and HB4xp67 cost setup (-132.6 ns). The hold stage frees HB1xp67
+   and HB2xp67 (5a87bb2).
+3. **Non-default rules on the trees.** Global routing took the builder's
+   double-spacing rule off one clock net a round, against gcells that no
+   rule frees (capacity 0 at the tiles' edges), 58 minutes in r33. The
+   trees are built without the rule (``-apply_ndr none``, 94e309f).
+4. **Layer assignment.** On the new routes, nets of 300 to 600 um out of
+   the west column lay on M2 and M3:
+
+   ::
+
+      place8217/Y  77.3 fF  601.2 ps of wire to place8216 (core reset to strip 7)
+      u_axi_slave/_1870_/Y  81.9 fF  814.6 ps of wire to place7019
+
+   Global routing now assigns layers by resistance (7a71a6b) and repairs
+   slew, capacitance and setup on its own parasitics at the slow corner
+   alone (18cdd72, ``make grt-noc_fabric``), since both corners would mix
+   the divided AXI clock's latencies.
+
+Top: stages
+-----------
+
+The tree, hold and global-routing stages ran again from r33's placement,
+each fix judged at the stage where it acts. Setup and slew are read at
+the slow corner, hold at the fast corner, one corner a session.
+
+================================= ============ ============ ============ ============
+Figure                            r33          r34 a        r34 b        r34 d
+================================= ============ ============ ============ ============
+Fixes in                          60a904b      5a87bb2      94e309f      18cdd72
+Hold buffers, hold stage          6,522        3,729        2,167        2,167
+Setup after hold stage (slow)     -742.3 ps    -742.4 ps    -128.7 ps    -128.7 ps
+Hold after hold stage (fast)      +8.6 ps      +7.6 ps      +7.6 ps      +7.6 ps
+Global routing, minutes           58 (stop)    > 12 (stop)  7.7          20.4
+Overflow after global routing     452          --           326          304
+Setup at global routing (slow)    --           --           -980.6 ps    -68.4 ps
+Setup TNS at global routing       --           --           -80.1 ns     -72 ps
+Slew misses at global routing     --           --           1,238        18
+================================= ============ ============ ============ ============
+
+r34 c, with resistance-aware layers and no repair (7.9 minutes, 319
+overflow), read -577.1 ps, TNS -35.9 ns and 1,042 slew misses at global
+routing. r34 a was stopped in global routing once its hold figures were
+read. The hold stage's cells
+by class (``make hold-classes-noc_fabric HOLD_DB=4_2_hold.odb``): 2,459
+behind input ports, 502 on scan shift paths and 238 between the top's
+registers, 3,199 in all (r29: 3,439, 591 and 366; r33: 4,500, 685 and
+232). The picture shows the hold stage, with the hold cells in yellow:
+
+.. image:: pictures/noc_fabric_r34_cts.png
+   :width: 600
+
+The overflow that stays lies where it lay in r33, at the west end of the
+central channel (x 27 to 31 um, y 107 to 120 um), where the west column's
+nets enter the 9.9 um channel between the tile rows, and along the top
+edge above tile r1_c0. It went on to the detailed router, which left
+10,171 violations after its capped first iteration (4.7 minutes; r29
+9,393, r33 12,163).

@@ -16,17 +16,21 @@ their flits.
 Each level's layout passes its whole `signoff run` (SIGNOFF PASS): the
 tile in r29 and again in r33, rebuilt on an empty build folder from the
 committed flow (setup +10.31 ps, hold +6.44 ps, signoff run on 240bc0b),
+and with its own bench it also passes the release bars (`signoff run
+--release`, 28 passed, r34 on 8298036),
 and the top in r32 (setup +5.6 ps, hold +4.4 ps slow and +5.0 ps fast,
 port skew 40.5 ps against 45.5, no slew miss, signoff run on 498373b).
 The top's layout is r29's build after the ECO rounds of r29 to r32 on its
 routed database, the last four (r31's D and F, r32's G and H) with hand
 ECO lists named for that database. **Not signed off as a release:**
-release 1.0 is not out. In r33's clean build the top stopped at its
-global-routing stage; with the stage's antenna repair skipped it reached
-its first routed GDS, and its ECO rounds are still to run (see Closed
-and open). The tile is judged by its own bench, which is the one a
-release counts, and which catches all 30 drawn mutants and all 20 in
-control. The RTL was frozen at
+release 1.0 is not out, since the top has not passed a whole run since
+its rebuild. r33's clean build of the top stalled in global routing; r34
+traced that to four causes (a copy of the AXI clock gate without its
+clock, hold buffers, the trees' non-default rules and the global router's
+layer assignment, DR-55) and laid the top out again from r33's
+placement (see Closed and open). The tile is judged by its own bench,
+which is the one a release counts, and which catches all 30 drawn
+mutants and all 20 in control. The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
 has acted (specification 4.4) and register the OR of each router's
 events beside its tile (specification 3.5, DR-36 to DR-39). Half
@@ -54,7 +58,7 @@ recorded in [runs/](runs/README.rst).
 | Top, r30's layout after two more ECO rounds (hold, link status copies, two AXI address clock stages out), whole run | 909 ps; port registers within 45.5 ps; no DRC | setup +4.56 ps (func, slow), output setup met; hold -13.4 ps (slow, 2 endpoints, display out_valid) and -1.1 ps (fast, 1 endpoint); clocks pass (16 of 16); slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass: SIGNOFF OPEN | r31, signoff run on e5b8f0c |
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r33, signoff run on 240bc0b |
-| Top, clean build | routed to GDS | stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005 after the stage's antenna repair) on b02c426; with that repair skipped the stage passed (51.5 minutes) and the capped first detailed routing left 12,163 violations, for the ECO rounds; 6,522 hold buffers at the hold stage (r29: 4,396), 727 of them behind the display inputs in the west column's middle | r33 on b02c426 and 60a904b |
+| Top, clean build | routed to GDS | r33: stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005 after the stage's antenna repair), 6,522 hold buffers at the hold stage; r34 from r33's placement with DR-55's fixes: 2,167 hold buffers (2,459 cells behind input ports, 502 on scan shift paths, 238 in the top), global routing 20.4 minutes with its repair, 304 overflow, setup -68.4 ps and 18 slew misses at the slow corner on its parasitics, 10,171 violations after the capped first detailed routing | r33 on b02c426 and 60a904b; r34 on 7a71a6b, its global routing with the settings that 18cdd72 makes the flow's |
 | Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 by the tile's own bench, the only one a release counts (the fabric bench, the tile's bench before, caught 22 of 30 and 17 of 20, since eight drawn mutants cannot show at the fabric's pins) | --only design,bench,coverage,mutants on d6a06c2; fabric bench: r33 harness on e6b3893 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all (28 of 30), 85.0% in control (17 of 20); the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r32, signoff run on 498373b |
@@ -110,16 +114,18 @@ strip 4's clock feed, whose coupling had made almost a quarter of the feed's loa
 
 Open:
 
-- release 1.0, and a `make signoff` that ends. In r33 (clean build) the
-  top's first global routing did not settle: the hold stage put in 6,522
-  buffers against r29's 4,396 with the same RTL and flow, 727 of them
-  behind the display inputs in the middle of the west column, and the
-  west end of the central channel kept 94 to 372 congested gcells. The
-  router took the non-default rule off one clock net a round for 58
-  minutes, ended with 452 overflow, and the stage's antenna repair then
-  left no routes for its parasitics estimate (EST-0005); the top now
-  skips that repair (60a904b). The cause of the larger input-port class
-  is not found;
+- release 1.0, and a `make signoff` that ends with the top passing. r33's
+  clean build of the top stalled in global routing (6,522 hold buffers,
+  452 overflow after 58 minutes). r34 found four causes: the tree builder
+  copies the AXI clock gate and the copy carried no generated clock
+  (-742 ps of false setup at the tree), the platform bars the kit's hold
+  cells, the trees' non-default rules kept global routing removing them
+  a net at a time, and long west-column nets lay on M2 and M3 (up to
+  815 ps of wire). With the fixes (DR-55) the hold stage puts in 2,167
+  buffers and global routing reads setup -68.4 ps with 18 slew misses
+  (r34: 7a71a6b with 18cdd72's settings); 304 overflow stays at the west end of the central
+  channel, for the detailed router. The top's ECO rounds and whole run
+  on this layout are recorded in runs/r34_tile_bench_top_routing.rst;
 - one `make signoff` in one line does not fit a working session at 14
   cores (r33: the tile took 2 hours 17 minutes to its repaired GDS, and
   r29's top needed two ECO rounds after its first routing, the second an
