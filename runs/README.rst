@@ -351,3 +351,13 @@ marks a figure the run did not reach.
      - 452 (top, global route)
      - 0 (tile)
      - tile 28,687 placed cells; top 43,637 instances at its hold stage
+   * - r34
+     - b055449 to 86de8b7
+     - both
+     - the tile's own bench (router_tile_tb with its power workloads) on r33's routed tile: --record and --release runs, SIGNOFF PASS both; the top from r33's placement with the fixes of DR-55 (AXI clock on the tree builder's copy of its gate, hold cells, trees without non-default rules, resistance-aware layers and a slow-corner repair at global routing), ECO rounds on the capped first routing (stopped), then a routing of 20 iterations, one round and a whole run of the top: SIGNOFF FAIL
+     - +10.31 (sign-off, tile); -1,172.6 (sign-off, top, func, slow)
+     - --
+     - +6.44 (sign-off, tile, fast); -104.8 (sign-off, top, slow)
+     - 304 (top, global route)
+     - 0 (tile); 10 shorts at the west end of the central channel (top)
+     - tile: mutants 100%, coverage 100%, 16.00 mW; top: 2,167 hold buffers at its hold stage, 24 checks passed and routing, lvs, slack, clocks, electrical and record failed

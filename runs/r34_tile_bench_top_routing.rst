@@ -134,3 +134,74 @@ nets enter the 9.9 um channel between the tile rows, and along the top
 edge above tile r1_c0. It went on to the detailed router, which left
 10,171 violations after its capped first iteration (4.7 minutes; r29
 9,393, r33 12,163).
+
+Top: ECO rounds on the capped first routing
+-------------------------------------------
+
+``make signoff-top`` then ran its rounds on that routing (7a71a6b). The
+first round's trim session read setup -156.5 ps and hold -180.4 ps at the
+slow corner on sign-off's extraction; its hold session (fast) read
+-256.2 ps and put in 1,811 hold buffers, and every wire was routed again
+(11,568 to 77 violations in eight iterations). The second round read
+setup -399.9 ps, with all 32 bits of the counters' read_value behind 20 to
+30 hold buffers on the read multiplexer's shared trunk, which the first
+round's hold repair had put in against the capped routing's parasitics.
+After its routing (85 violations) the slow corner read -1,305.4 ps on
+the core reset's recovery into u_local_r1_c3.link_up. The rounds were
+stopped there: hold repaired on a routing that stops after iteration 0
+is repair against parasitics that the next routing does not keep.
+
+Top: whole routing, one round, whole run (r34 e)
+-------------------------------------------------
+
+The routing stage was run again from the repaired global routing with
+20 iterations in place of the cap (``DETAILED_ROUTE_END_ITERATION=20``):
+10,171 violations after iteration 0 and 60 after iteration 19 (15
+minutes), every one of them at the west end of the central channel.
+One round followed (``make eco-noc_fabric ECO_REROUTE_ALL=0
+ECO_DRT_END_ITERATION=10``): trim read setup -166.7 ps and hold -141.0 ps
+(slow), the hold session 1,642 hold buffers against -228.0 ps (fast), the
+slow session setup -607.7 to -221.1 ps, and its routing ended with 497
+violations. The whole run on that layout (``signoff run
+signoff/noc_fabric.toml -j 14``, its own --out):
+
+::
+
+   FAIL  electrical   1 of 13 items passed
+         slew/func/SS: 24 pins over; worst input1317/A 0.9938 ns
+   FAIL  slack        33 of 42 items passed
+         setup/func/SS: -1.1726 ns, u_axi_slave/ar_address[8] to
+         u_counters/read_value[19]; 39 of 13379 endpoints miss
+         hold/func/FF: -0.089137 ns, u_counters/read_value[31] to
+         u_axi_slave/rdata[31]; 66 of 13415 endpoints miss
+   FAIL  routing      4 of 12 items passed
+         shorts: 10 shorts: display_data[94] to net1087 on M4 at 29.982
+         95.148 um, VDD to clknet_3_0_0_clk on M6 at 31.116 124.368 um
+   FAIL  clocks       14 of 16 items passed
+         port_skew/func/SS/axi_clk: 0.11713 ns (at most 0.0909),
+         gen_config[7].domains[14] at 0.5724, mean 0.6896
+   FAIL  lvs          6 of 7 items passed
+         shorts: VDD to VSS to _1321_ to clknet_3_0_0_clk
+
+Placement, size, structure, equivalence, crossings, the rtl check, the
+bench, coverage, mutants, all 24 gate-level runs, power, the static drop,
+the constraints and sdc checks pass. The AXI port-skew miss is the gate's
+copy again: its eight configuration gates are clocked 117 ps before the
+AXI registers' mean, since the balance treats only the original gate.
+
+The routing picture shows where the column's cells sit:
+
+.. image:: pictures/noc_fabric_r34_routed.png
+   :width: 600
+
+Every short's net has a cell in the central channel. The port buffers of
+the display inputs stand at (42, 117) um, 40 um east of both their port
+and their register (disp0_in_data[112]: port at (0, 98.6), register at
+(6, 98)), the counters' clock feed wire8468 at (91, 114), the tree's
+clkbuf_3_0_0_clk at (105, 111). Counted on the placed top: 205 repair
+buffers, 49 of the top's own gates and 46 port buffers in the channel,
+while the west column's cells fill 36.3% of it (41.1% after the hold
+stage). The global placer keeps cells outside the column's group out of
+its region, so the port buffers that it inserts itself and the top's
+glue gates were placed just east of the region, and their nets return
+through the channel's mouth past the tile corners.
