@@ -12,9 +12,10 @@ NUM_CORES        ?= 4
 # (r29 took every wire off and reached 0 violations in its fifth)
 ECO_DRT_END_ITERATION ?= 7
 # The top's ECO routes only the nets that it changed (r27); r26 took every
-# wire off (ECO_REROUTE_ALL = 1). The first round after the capped first
-# routing must take every wire off: r29's left 12,115 violations after
-# five iterations on the 9,393 that the first routing left.
+# wire off (ECO_REROUTE_ALL = 1), as the first round after a routing capped
+# at its first iteration must: r29's left 12,115 violations after five
+# iterations on the 9,393 that the first routing left. The top's routing
+# now runs to the end (r35), and one round follows it (signoff-top).
 ECO_REROUTE_ALL       ?= 0
 # Nets whose wires come off before the top's ECO routing, named by a
 # DRT-1231 of an earlier attempt on the same database (r27)
@@ -513,9 +514,7 @@ signoff-tile-run:
 
 signoff-top:
 	$(MAKE) -j 1 finish-noc_fabric NUM_CORES=$(top_cores)
-	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=1 NUM_CORES=$(top_cores)
-	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=0 NUM_CORES=$(top_cores)
-	$(MAKE) -j 1 eco-repair-noc_fabric ECO_REROUTE_ALL=0 NUM_CORES=$(top_cores)
+	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=0 ECO_DRT_END_ITERATION=10 NUM_CORES=$(top_cores)
 	signoff run signoff/noc_fabric.toml -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------

@@ -193,11 +193,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # EST-0005 (r31x, r33); the same estimate right after the route works.
 export SKIP_ANTENNA_REPAIR = 1
 
-# The first detailed-routing iteration took 36 to 43 minutes on 6 threads
-# (r19). The flow's routing stops after it, and the ECO stage, which takes
-# every signal wire off and routes again against the repaired netlist,
-# does the rest ('make eco-noc_fabric', r21).
-export DETAILED_ROUTE_END_ITERATION ?= 0
+# The detailed router runs to the end. Stopped after its first iteration
+# (r19 to r34), it left the ECO rounds parasitics that the next routing did
+# not keep, and their hold repair stacked buffers on the counters' read
+# multiplexer (r34). With no overflow at global routing it went from 7,877
+# violations to 0 in seven iterations, seven minutes on 14 threads (r35).
+export DETAILED_ROUTE_END_ITERATION ?= 20
 # Signals stay on M7 and below: the global router is handed M8 without
 # capacity (grt_layers.tcl), and the detailed router, which takes its layers
 # from set_routing_layers, gets M7 back as its top layer (detail_route.tcl).
