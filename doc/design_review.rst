@@ -592,5 +592,13 @@ marked so.
        slew and setup at the slow corner alone, and the hold stage may
        use the kit's HB1xp67 and HB2xp67 hold cells: 2,167 hold buffers
        against 6,522, setup -68.4 ps and 18 slew misses at global
-       routing against -980.6 ps and 1,238.
-     - r34 (runs/r34_tile_bench_top_routing.rst)
+       routing against -980.6 ps and 1,238. The global placer kept the
+       port buffers that it inserts and the top's glue gates out of the
+       west column's region, so they sat in the central channel and
+       their nets shorted against the tile corners. Before detailed
+       placement, cells in no group whose connections lie mostly in the
+       column move into it: 0 overflow, setup -0.7 ps at global routing
+       and 0 routing violations after seven iterations (r35).
+     - r34 and r35 (runs/r34_tile_bench_top_routing.rst); open: the
+       round after routing, whose routing swings (r34 e, r35), and the
+       balance of the gate's copy

@@ -361,3 +361,13 @@ marks a figure the run did not reach.
      - 304 (top, global route)
      - 0 (tile); 10 shorts at the west end of the central channel (top)
      - tile: mutants 100%, coverage 100%, 16.00 mW; top: 2,167 hold buffers at its hold stage, 24 checks passed and routing, lvs, slack, clocks, electrical and record failed
+   * - r35
+     - 86de8b7 to ef11317
+     - top
+     - the top from synthesis in a fresh build folder with the west column's spilled cells pulled home before detailed placement (857 cells), global routing with its slow-corner repair, detailed routing to the end; one ECO round stopped (its routing swung between about 7,000 and 700 violations); whole run of the routed top before the round; flat timing with the port budgets from the top's own registers
+     - -95.3 (sign-off, func, slow)
+     - --
+     - -22.5 (sign-off, fast); -2.7 slow
+     - 0 (global route)
+     - 0
+     - SIGNOFF FAIL (25 passed; slack, clocks, electrical, levels, record); routing, DRC and LVS pass; 1,736 hold buffers at the hold stage

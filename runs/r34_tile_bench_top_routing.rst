@@ -205,3 +205,103 @@ stage). The global placer keeps cells outside the column's group out of
 its region, so the port buffers that it inserts itself and the top's
 glue gates were placed just east of the region, and their nets return
 through the channel's mouth past the tile corners.
+
+Top: the column's cells pulled home (r35)
+-----------------------------------------
+
+86de8b7 moves each cell that is in no group, and whose connections on
+nets of up to 16 pins lie at least two to one in the west column, to the
+mean of those connections just before detailed placement, so that the
+detailed placer legalizes it inside the column. The top was built again
+from synthesis in a fresh build folder against the same tile views, on 6
+threads to global routing and on 14 after it.
+
+==================================== ============ ============
+Figure                               r34          r35
+==================================== ============ ============
+Cells moved into the column          --           857
+Cells in the central channel, placed 309          117
+West column use, placed              36.3%        37.2%
+Hold buffers, hold stage             2,167        1,736
+Overflow after global routing        304          0
+Setup at global routing (slow)       -68.4 ps     -0.7 ps
+Slew misses at global routing (slow) 18           0
+Hold at global routing (fast)        --           -21.5 ps
+Detailed routing                     60 left      0 after 7
+                                     after 20     iterations
+==================================== ============ ============
+
+The one ECO round (``make eco-noc_fabric ECO_REROUTE_ALL=0
+ECO_DRT_END_ITERATION=10``) read setup -95.3 ps and hold -2.67 ps (slow)
+on sign-off's extraction; the clock trim took 45 stages off 45 chains
+(setup -47.4 ps); the hold session (fast) removed 166 of 412 listed hold
+buffers and put in 1,073 against -34.5 ps (+5.02 ps); the slow session
+repaired setup to +9.26 ps with hold at +14.5 ps.
+
+Its routing of the changed nets did not settle: 6,815, 238, 7,053, 475,
+7,251 and 674 violations after iterations 0 to 5, the even iterations
+undoing the odd ones, as r34 e's round had (6,255, 596, 6,747, ... 497).
+The round was stopped there, and the whole run below is of the routed top
+before it (6_final.odb of the routing stage, 0 violations). Why the
+round's routing swings was not found in this session.
+
+.. image:: pictures/noc_fabric_r35.png
+   :width: 600
+
+Top: whole run of r35's routing
+-------------------------------
+
+``signoff run signoff/noc_fabric.toml -j 14`` on r35's routed top before
+any ECO round (86de8b7, with the routing stage run to the end as ef11317
+now sets it):
+
+::
+
+   FAIL  electrical   slew/func/SS: 115 pins over; worst
+         u_counters/gen_router[7].u_counters/place7790/A 0.5419 ns
+   FAIL  slack        setup/func/SS: -0.095296 ns, gen_sideband[1]'s
+         event_wake[1] to router 1's step[34]; 33 of 13379 endpoints
+         hold/func/FF: -0.022481 ns, u_display_r0.out_data[73] to
+         u_tile_r0_c0/disp_in_data[73]; 366 of 13415 endpoints
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.068724 ns (at most
+         0.04545), u_display_r0.east_link_up at 0.5172, mean 0.586
+   FAIL  levels       router_tile: no run of its own has judged this GDS
+   PASS  routing, drc, lvs, equiv, rtl, gatesim (24 of 24), power, ir,
+         crossings, structure, placement, coverage, mutants, sdc
+   SIGNOFF FAIL noc_fabric (not signed off): 25 passed; failed: slack,
+   clocks, electrical, levels, record
+
+The levels miss belongs to the build folder of the trial, which holds no
+run of the tile (it links the tile's results from r33's folder, where
+r34 e's levels check passed). Setup, hold, slew and port skew are what
+the ECO round repairs; the round's trim session read them as -95.3 ps,
+-2.67 ps (slow) and the clock trim took port skew in hand, but its
+routing did not settle (above). Power at full load reads 142.2 mW in
+sign-off, each tile at the 16.00 mW of its own bench.
+
+Flat timing (``make flat-timing`` with the script of 94e309f, run on ef11317, with
+``FLAT_TOP_DIR`` on this run and ``FLAT_TILE_DIR`` on the tile's release
+run) now counts the port budgets from the top's own registers and reads
+what sign-off reads:
+
+::
+
+   FLAT_TIMING func slow -94.6 -28.0 FAIL
+   FLAT_TIMING func fast 158.9 -31.1 FAIL
+   FLAT_TIMING slow cannot run: no master clock arrives at
+   u_axi_clock_gate.u_icg/CLK for axi_scan_clk
+
+Every path through a tile met at the slow corner (inside a tile +11.8
+ps, tile to tile +204.2, tile to top +129.2, top to tile +238.7). Shift
+mode cannot run since the shift mode file puts axi_scan_clk on the gate's
+copy too: the script's source-latency step finds no master clock at the
+original gate's clock pin. That is a miss of the script, not yet mended.
+
+Not done
+--------
+
+The top's ECO round to closure, its whole run to SIGNOFF PASS, the top's
+measurements (scan shift, power ratios, IR maps at 1.25 times, cell
+shares), hand-off views, and release 1.0. The cause of the ECO routing's
+swings, the AXI gate copy's place in the clock balance, and flat timing
+in shift mode are open.

@@ -11,7 +11,7 @@ counters and the retiming of the eight local ports. Input buffers and output
 registers sleep behind root clock gates and wake in two cycles, ahead of
 their flits.
 
-<img src="runs/pictures/noc_fabric_r32.png" width="480" alt="noc_fabric after its ECO rounds, r32">
+<img src="runs/pictures/noc_fabric_r35.png" width="480" alt="noc_fabric routed from a new build, r35">
 
 Each level's layout passes its whole `signoff run` (SIGNOFF PASS): the
 tile in r29 and again in r33, rebuilt on an empty build folder from the
@@ -25,10 +25,14 @@ routed database, the last four (r31's D and F, r32's G and H) with hand
 ECO lists named for that database. **Not signed off as a release:**
 release 1.0 is not out, since the top has not passed a whole run since
 its rebuild. r33's clean build of the top stalled in global routing; r34
-traced that to four causes (a copy of the AXI clock gate without its
-clock, hold buffers, the trees' non-default rules and the global router's
-layer assignment, DR-55) and laid the top out again from r33's
-placement (see Closed and open). The tile is judged by its own bench,
+traced that to five causes (a copy of the AXI clock gate without its
+clock, hold buffers, the trees' non-default rules, the global router's
+layer assignment, and the west column's port buffers and glue gates
+placed in the central channel, DR-55). Built again with the fixes (r35,
+pictured), the top routes with no overflow and no violation, and its
+whole run before any ECO round fails only setup (-95.3 ps), hold
+(-22.5 ps fast), slew and port skew, which the ECO round is for (see
+Closed and open). The tile is judged by its own bench,
 which is the one a release counts, and which catches all 30 drawn
 mutants and all 20 in control. The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
@@ -47,7 +51,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.31 ps (func, slow), hold WNS +6.44 ps, met in both modes at every corner | r33 clean build, signoff run --record on 240bc0b (r29 on bc4758c: +10.34 and +6.36 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r33, signoff run on 240bc0b (r29 the same) |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS +5.6 ps (func, slow), met at every corner in both modes, output setup +152.8 ps; hold +4.4 ps (slow), +5.0 ps (fast) | r32, signoff run on 498373b (SIGNOFF PASS) |
-| Flat timing through the tiles | 909 ps | func slow: every path through a tile met (inside +11.9 ps setup, +23.2 ps hold; tile to tile +203.8 / +37.6; tile to top +142.4 / +61.7; top to tile +202.5 / +44.3); in the top setup -9.5 ps on 3 endpoints at loc4_in_vc[1], which sign-off passes (the script counts the port budgets from the mean arrival over the top and its tiles), hold +10.9 ps; func fast: setup +189.2 ps, hold +4.4 ps (top to tile), +5.4 ps in the top; shift: setup met, hold +26.7 ps (slow) and +10.9 ps (fast) | r32, flat_timing.tcl on the r32 layouts, 498373b |
+| Flat timing through the tiles | 909 ps | r35 before its ECO round: func slow setup -94.6 ps in the top (sign-off -95.3), hold -28.0 ps; every path through a tile met (inside +11.8 ps, tile to tile +204.2, tile to top +129.2, top to tile +238.7); func fast setup +158.9 ps, hold -31.1 ps; shift cannot run (the script finds no master clock at the AXI gate for axi_scan_clk, since the shift mode file now names the gate's copy too). r32: every path through a tile met, setup -9.5 ps in the top from the script's former port reference | r35, flat_timing.tcl of 94e309f on ef11317; r32 on 498373b |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 40.5 ps (slow), 32.1 ps (typical), 31.1 ps (fast), 0 of 1,486 port registers over; clock slew 51.3 ps (typical, 60 allowed) | r32, signoff run on 498373b |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
@@ -58,7 +62,9 @@ recorded in [runs/](runs/README.rst).
 | Top, r30's layout after two more ECO rounds (hold, link status copies, two AXI address clock stages out), whole run | 909 ps; port registers within 45.5 ps; no DRC | setup +4.56 ps (func, slow), output setup met; hold -13.4 ps (slow, 2 endpoints, display out_valid) and -1.1 ps (fast, 1 endpoint); clocks pass (16 of 16); slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass: SIGNOFF OPEN | r31, signoff run on e5b8f0c |
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r33, signoff run on 240bc0b |
-| Top, clean build | routed to GDS | r33: stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005 after the stage's antenna repair), 6,522 hold buffers at the hold stage; r34 from r33's placement with DR-55's fixes: 2,167 hold buffers (2,459 cells behind input ports, 502 on scan shift paths, 238 in the top), global routing 20.4 minutes with its repair, 304 overflow, setup -68.4 ps and 18 slew misses at the slow corner on its parasitics, 10,171 violations after the capped first detailed routing | r33 on b02c426 and 60a904b; r34 on 7a71a6b, its global routing with the settings that 18cdd72 makes the flow's |
+| Top, clean build | routed to GDS | r33: stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005), 6,522 hold buffers; r34 from r33's placement with DR-55's first four fixes: 2,167 hold buffers, 304 overflow, 60 shorts at the tile corners after 20 routing iterations; r35 from synthesis with the west column's cells pulled home: 1,736 hold buffers, no overflow (setup -0.7 ps, no slew miss at global routing), 0 violations after 7 routing iterations | r33 on 60a904b; r34 on 7a71a6b; r35 on 86de8b7 with ef11317's routing settings |
+| Top, r35 routed, before its ECO round, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -95.3 ps (33 endpoints, gen_sideband[1]'s event_wake into router 1's step register); hold -2.7 ps slow, -22.5 ps fast (366 endpoints, u_display_r0.out_data into u_tile_r0_c0/disp_in_data); slew on 115 pins (slow); port skew 68.7 ps (slow, 72 of 1,487 registers); routing, DRC, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage and mutants pass; levels failed only because the trial's build folder holds no run of the tile: SIGNOFF FAIL (25 passed) | r35, signoff run on 86de8b7 |
+| Top, r34 layout after one ECO round, whole run | as above | setup -1,172.6 ps (AXI read address into read_value, behind the hold buffers of two earlier rounds); hold -104.8 ps (slow); 10 shorts at the west end of the central channel; AXI port skew 117.1 ps; DRC and levels pass: SIGNOFF FAIL | r34, signoff run on 7a71a6b |
 | Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 by the tile's own bench, the only one a release counts (the fabric bench, the tile's bench before, caught 22 of 30 and 17 of 20, since eight drawn mutants cannot show at the fabric's pins) | --only design,bench,coverage,mutants on d6a06c2; fabric bench: r33 harness on e6b3893 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 93.3% of all (28 of 30), 85.0% in control (17 of 20); the survivor that inverts the clear of router 6's FLITS_SOUTH cannot be seen at the fabric's pins, since that counter never counts (DR-46) | r32, signoff run on 498373b |
@@ -93,16 +99,21 @@ shift simulation through every chain, the four-state reset simulation, and
 **the router tile: SIGNOFF PASS** on its whole run, rebuilt from the
 committed flow on an empty build folder in r29 (setup +10.34 ps, hold
 +6.36 ps, no routing, DRC or LVS fault, gate-level runs 22 of 22, drop
-0.33%; as in r22 and r27) and again in r33 (+10.31 ps, +6.44 ps), and **the top: SIGNOFF PASS** on its whole
-run in r32 (498373b), with setup, hold, port skew, clock and signal slew,
+0.33%; as in r22 and r27) and again in r33 (+10.31 ps, +6.44 ps), and
+at the release bars with its own bench (r34, `signoff run --release` on
+8298036: 28 passed, mutants and coverage 100%), and **the top: SIGNOFF
+PASS** on its whole run in r32 (498373b), a layout that the build folder
+no longer holds, with setup, hold, port skew, clock and signal slew,
 routing, DRC, LVS, levels, equivalence, the rtl check, all 24 gate-level
 runs, power, IR, coverage and mutants passing; the idle and
 half-injection power ratios (10.2% and 31.7%, r32, each tile instance replayed, in the low-power configuration of specification 4.5); the static drop at 1.25
 times full load (r32: 1.88% VDD, 1.72% VSS against 3%); flat timing through every tile in both
 modes at both corners (r32). Flat timing reads setup -9.5 ps on 3
 endpoints in the top at loc4_in_vc[1], where sign-off passes, since it
-counts the port budgets from the mean arrival over the top and its tiles;
-it is listed in `signoff/pending`.
+counted the port budgets from the mean arrival over the top and its
+tiles; the script now counts them from the top's own registers, as
+sign-off does (94e309f), and has not yet run on a final layout since; it
+is listed in `signoff/pending`.
 
 The top's last misses were closed in r32 by two ECO rounds on r31's
 routed database: a repeater at the middle of each of the eight slew
@@ -114,18 +125,17 @@ strip 4's clock feed, whose coupling had made almost a quarter of the feed's loa
 
 Open:
 
-- release 1.0, and a `make signoff` that ends with the top passing. r33's
-  clean build of the top stalled in global routing (6,522 hold buffers,
-  452 overflow after 58 minutes). r34 found four causes: the tree builder
-  copies the AXI clock gate and the copy carried no generated clock
-  (-742 ps of false setup at the tree), the platform bars the kit's hold
-  cells, the trees' non-default rules kept global routing removing them
-  a net at a time, and long west-column nets lay on M2 and M3 (up to
-  815 ps of wire). With the fixes (DR-55) the hold stage puts in 2,167
-  buffers and global routing reads setup -68.4 ps with 18 slew misses
-  (r34: 7a71a6b with 18cdd72's settings); 304 overflow stays at the west end of the central
-  channel, for the detailed router. The top's ECO rounds and whole run
-  on this layout are recorded in runs/r34_tile_bench_top_routing.rst;
+- release 1.0, and a `make signoff` that ends with the top passing. The
+  top of r35 (from synthesis with DR-55's fixes, on ef11317's flow
+  settings) routes clean and its whole run fails setup -95.3 ps (33
+  endpoints, sideband events into the counters' step registers), hold
+  -22.5 ps at the fast corner (366 endpoints, display data into tile
+  r0_c0), slew on 115 pins and port skew 68.7 ps, all before its ECO
+  round. That round's routing of the changed nets swung between about
+  7,000 and 700 violations (r34 e's too) and was stopped; its cause is
+  not found. The tree builder's copy of the AXI clock gate is timed
+  with the AXI clock now, but the balance does not see it (r34 e: AXI
+  port skew 117 ps);
 - one `make signoff` in one line does not fit a working session at 14
   cores (r33: the tile took 2 hours 17 minutes to its repaired GDS, and
   r29's top needed two ECO rounds after its first routing, the second an
