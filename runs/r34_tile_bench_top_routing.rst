@@ -293,9 +293,20 @@ what sign-off reads:
 
 Every path through a tile met at the slow corner (inside a tile +11.8
 ps, tile to tile +204.2, tile to top +129.2, top to tile +238.7). Shift
-mode cannot run since the shift mode file puts axi_scan_clk on the gate's
-copy too: the script's source-latency step finds no master clock at the
-original gate's clock pin. That is a miss of the script, not yet mended.
+mode could not run at first, since the shift mode file puts axi_scan_clk
+on the gate's copy too: the script gave the clock one source latency,
+and after the first gate the second found no arrivals. The script now
+refreshes the arrivals and sets the latency at each source pin, which
+its test cases still pass:
+
+::
+
+   axi_scan_clk source latency 408.7 to 463.8 ps, its master's arrival
+   at clone_1_u_axi_clock_gate.u_icg/CLK
+   axi_scan_clk source latency 424.0 to 482.5 ps, its master's arrival
+   at u_axi_clock_gate.u_icg/CLK
+   FLAT_TIMING shift slow 6193.2 0.8 PASS
+   FLAT_TIMING shift fast 6429.7 -16.2 FAIL
 
 Not done
 --------
@@ -303,5 +314,4 @@ Not done
 The top's ECO round to closure, its whole run to SIGNOFF PASS, the top's
 measurements (scan shift, power ratios, IR maps at 1.25 times, cell
 shares), hand-off views, and release 1.0. The cause of the ECO routing's
-swings, the AXI gate copy's place in the clock balance, and flat timing
-in shift mode are open.
+swings and the AXI gate copy's place in the clock balance are open.

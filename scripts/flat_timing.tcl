@@ -163,6 +163,8 @@ if {[catch {
             if {[llength $gate_pin] != 1} {
                 cannot_run "$name starts at [get_full_name $source] without latency, and its gate has no CLK pin"
             }
+            # Arrivals again, after an earlier source's latency was set
+            sta::worst_slack_cmd max
             set vertex [lindex [$gate_pin vertices] 0]
             set early ""
             set late ""
@@ -175,8 +177,10 @@ if {[catch {
             if {$early eq "" || $late eq ""} {
                 cannot_run "no master clock arrives at [get_full_name $gate_pin] for $name"
             }
-            set_clock_latency -source -early $early [get_clocks $name]
-            set_clock_latency -source -late $late [get_clocks $name]
+            # At the source pin, since a clock on several gates (the tree
+            # builder's copies) takes its master's arrival at each
+            set_clock_latency -source -early -clock [get_clocks $name] $early $source
+            set_clock_latency -source -late -clock [get_clocks $name] $late $source
             puts [format "%s source latency %.1f to %.1f ps, its master's arrival at %s" $name $early $late \
                 [get_full_name $gate_pin]]
         }
