@@ -51,7 +51,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock, tile, signed-off parasitics, 5% OCV | 909 ps | setup WNS +10.31 ps (func, slow), hold WNS +6.44 ps, met in both modes at every corner | r33 clean build, signoff run --record on 240bc0b (r29 on bc4758c: +10.34 and +6.36 ps) |
 | Tile clock tree | port registers within 45.5 ps of the mean | port skew 34.7 ps (slow), clock slew 43.7 ps (typical, 60 allowed) | r33, signoff run on 240bc0b (r29 the same) |
 | Core clock, top, signed-off parasitics | 909 ps | setup WNS +5.6 ps (func, slow), met at every corner in both modes, output setup +152.8 ps; hold +4.4 ps (slow), +5.0 ps (fast) | r32, signoff run on 498373b (SIGNOFF PASS) |
-| Flat timing through the tiles | 909 ps | r35 before its ECO round: func slow setup -94.6 ps in the top (sign-off -95.3), hold -28.0 ps; every path through a tile met (inside +11.8 ps, tile to tile +204.2, tile to top +129.2, top to tile +238.7); func fast setup +158.9 ps, hold -31.1 ps; shift setup met, hold +0.8 ps (slow), -16.2 ps (fast). r32: every path through a tile met, setup -9.5 ps in the top from the script's former port reference | r35, flat_timing.tcl on ef11317 (func) and on its successor with the shift fix (shift); r32 on 498373b |
+| Flat timing through the tiles | 909 ps | r35 before its ECO round: func slow setup -94.6 ps in the top (sign-off -95.3), hold -28.0 ps; every path through a tile met (inside +11.8 ps, tile to tile +204.2, tile to top +129.2, top to tile +238.7); func fast setup +158.9 ps, hold -31.1 ps; shift setup met, hold +0.8 ps (slow), -16.2 ps (fast). r32: every path through a tile met, setup -9.5 ps in the top from the script's former port reference | r35, flat_timing.tcl on ef11317 (func) and 5cd146a (shift); r32 on 498373b |
 | Top clock tree | port registers within 45.5 ps of the mean | port skew 40.5 ps (slow), 32.1 ps (typical), 31.1 ps (fast), 0 of 1,486 port registers over; clock slew 51.3 ps (typical, 60 allowed) | r32, signoff run on 498373b |
 | Top clock tree, before its ECO | port registers within 45.5 ps of the mean | port skew 60.8 ps (slow, 165 of 1,484 over), 48.4 ps (fast); clock slew 209.8 ps at core_rst_root_n | r24, --only clocks on 1954c2f |
 | Top after its ECO, strips and clock trunk | 909 ps; port registers within 45.5 ps | setup -144.4 ps (76 endpoints, the counters' step gates fed from the strips); hold +2.97 ps; removal and clock slew met; port skew 55.1 ps slow (134 of 1,484), 47.9 typical, met fast; slew on 74 pins; 9 routing markers (3 shorts); against the tile's tree-stage views | r26, --only slack,clocks,electrical,routing on d6670a4 |
