@@ -308,6 +308,17 @@ its test cases still pass:
    FLAT_TIMING shift slow 6193.2 0.8 PASS
    FLAT_TIMING shift fast 6429.7 -16.2 FAIL
 
+Top: the round again, every wire routed again (r35 b)
+-----------------------------------------------------
+
+The same round on r35's routed top with every signal wire taken off
+(``make eco-noc_fabric ECO_REROUTE_ALL=1 ECO_DRT_END_ITERATION=20``, on
+86de8b7) made the same edits (trim, 1,073 hold buffers, setup to
++9.26 ps) and routed from 10,540 violations to 0 in five iterations
+(eight minutes on 14 threads), where routing only the changed nets had
+swung. The whole run on its result follows below if it ended within the
+session.
+
 Not done
 --------
 
