@@ -15,7 +15,10 @@ ECO_DRT_END_ITERATION ?= 7
 # wire off (ECO_REROUTE_ALL = 1), as the first round after a routing capped
 # at its first iteration must: r29's left 12,115 violations after five
 # iterations on the 9,393 that the first routing left. The top's routing
-# now runs to the end (r35), and one round follows it (signoff-top).
+# now runs to the end, and one round follows it (signoff-top) with every
+# wire taken off: routing only the changed nets swung between about 7,000
+# and 700 violations (r34 e, r35), and the whole route went from 10,540 to
+# 0 in five iterations (r35 b).
 ECO_REROUTE_ALL       ?= 0
 # Nets whose wires come off before the top's ECO routing, named by a
 # DRT-1231 of an earlier attempt on the same database (r27)
@@ -514,7 +517,7 @@ signoff-tile-run:
 
 signoff-top:
 	$(MAKE) -j 1 finish-noc_fabric NUM_CORES=$(top_cores)
-	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=0 ECO_DRT_END_ITERATION=10 NUM_CORES=$(top_cores)
+	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=1 ECO_DRT_END_ITERATION=20 NUM_CORES=$(top_cores)
 	signoff run signoff/noc_fabric.toml -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
