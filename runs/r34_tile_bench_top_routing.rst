@@ -316,13 +316,35 @@ The same round on r35's routed top with every signal wire taken off
 86de8b7) made the same edits (trim, 1,073 hold buffers, setup to
 +9.26 ps) and routed from 10,540 violations to 0 in five iterations
 (eight minutes on 14 threads), where routing only the changed nets had
-swung. The whole run on its result follows below if it ended within the
-session.
+swung. The whole run on its result (``signoff run
+signoff/noc_fabric.toml -j 14``, its own --out, on 86de8b7):
+
+::
+
+   FAIL  slack        41 of 42 items passed
+         setup/func/SS: -0.081443 ns, gen_sideband[6].u_sideband.
+         event_wake[21] to router 6's step[34]; 25 of 13379 endpoints
+   FAIL  electrical   slew/func/SS: 28 pins over; worst
+         u_counters/gen_router[2].u_counters/place8095/A 0.4377 ns
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.065772 ns (at most
+         0.04545), u_display_r0.east_link_up at 0.5174, mean 0.5831;
+         2 of 1487 port registers over
+   PASS  hold at every corner in both modes, routing, lvs, equiv, rtl,
+         gatesim (24 of 24), power, ir, crossings, structure, coverage,
+         sdc, constrained, exceptions
+
+Hold is met at every corner. What remains is setup on the sideband
+events into the counters' step registers (-81.4 ps, 25 endpoints), slew
+on 28 pins of the counters' repair buffers, and the two display rows'
+east_link_up registers, clocked 66 ps before the port registers' mean.
+The DRC, mutants and levels checks had not ended when this record was
+written; levels fails in this build folder as in r35's run.
 
 Not done
 --------
 
-The top's ECO round to closure, its whole run to SIGNOFF PASS, the top's
+A repair round on r35 b for the last setup, slew and port-skew misses,
+the top's whole run to SIGNOFF PASS, the top's
 measurements (scan shift, power ratios, IR maps at 1.25 times, cell
 shares), hand-off views, and release 1.0. The cause of the ECO routing's
 swings and the AXI gate copy's place in the clock balance are open.

@@ -29,10 +29,10 @@ traced that to five causes (a copy of the AXI clock gate without its
 clock, hold buffers, the trees' non-default rules, the global router's
 layer assignment, and the west column's port buffers and glue gates
 placed in the central channel, DR-55). Built again with the fixes (r35,
-pictured), the top routes with no overflow and no violation, and its
-whole run before any ECO round fails only setup (-95.3 ps), hold
-(-22.5 ps fast), slew and port skew, which the ECO round is for (see
-Closed and open). The tile is judged by its own bench,
+pictured), the top routes with no overflow and no violation, and after
+one ECO round (r35 b) its whole run meets hold and misses setup by
+81.4 ps, slew on 28 pins and port skew on 2 registers (see Closed and
+open). The tile is judged by its own bench,
 which is the one a release counts, and which catches all 30 drawn
 mutants and all 20 in control. The RTL was frozen at
 commit 5a41a43; two changes since arm the protocol checks once the reset
@@ -63,6 +63,7 @@ recorded in [runs/](runs/README.rst).
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r33, signoff run on 240bc0b |
 | Top, clean build | routed to GDS | r33: stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005), 6,522 hold buffers; r34 from r33's placement with DR-55's first four fixes: 2,167 hold buffers, 304 overflow, 60 shorts at the tile corners after 20 routing iterations; r35 from synthesis with the west column's cells pulled home: 1,736 hold buffers, no overflow (setup -0.7 ps, no slew miss at global routing), 0 violations after 7 routing iterations | r33 on 60a904b; r34 on 7a71a6b; r35 on 86de8b7 with ef11317's routing settings |
+| Top, r35 b: r35 after one ECO round with every wire routed again, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -81.4 ps (25 endpoints, sideband events into the counters' step registers); hold met at every corner; slew on 28 pins (slow, counters' repair buffers); port skew 65.8 ps from 2 of 1,487 registers (the display rows' east_link_up, 66 ps early); routing, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage and the constraint checks pass; DRC and mutants had not ended at this record | r35 b, signoff run on 86de8b7 |
 | Top, r35 routed, before its ECO round, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -95.3 ps (33 endpoints, gen_sideband[1]'s event_wake into router 1's step register); hold -2.7 ps slow, -22.5 ps fast (366 endpoints, u_display_r0.out_data into u_tile_r0_c0/disp_in_data); slew on 115 pins (slow); port skew 68.7 ps (slow, 72 of 1,487 registers); routing, DRC, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage and mutants pass; levels failed only because the trial's build folder holds no run of the tile: SIGNOFF FAIL (25 passed) | r35, signoff run on 86de8b7 |
 | Top, r34 layout after one ECO round, whole run | as above | setup -1,172.6 ps (AXI read address into read_value, behind the hold buffers of two earlier rounds); hold -104.8 ps (slow); 10 shorts at the west end of the central channel; AXI port skew 117.1 ps; DRC and levels pass: SIGNOFF FAIL | r34, signoff run on 7a71a6b |
 | Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
@@ -126,16 +127,17 @@ strip 4's clock feed, whose coupling had made almost a quarter of the feed's loa
 Open:
 
 - release 1.0, and a `make signoff` that ends with the top passing. The
-  top of r35 (from synthesis with DR-55's fixes, on ef11317's flow
-  settings) routes clean and its whole run fails setup -95.3 ps (33
-  endpoints, sideband events into the counters' step registers), hold
-  -22.5 ps at the fast corner (366 endpoints, display data into tile
-  r0_c0), slew on 115 pins and port skew 68.7 ps, all before its ECO
-  round. That round's routing of the changed nets swung between about
-  7,000 and 700 violations (r34 e's too) and was stopped; its cause is
-  not found. The tree builder's copy of the AXI clock gate is timed
-  with the AXI clock now, but the balance does not see it (r34 e: AXI
-  port skew 117 ps);
+  top of r35 (from synthesis with DR-55's fixes) routes clean, and after
+  one ECO round with every wire routed again (r35 b) its whole run meets
+  hold at every corner and misses setup by 81.4 ps on 25 endpoints
+  (sideband events into the counters' step registers), slew on 28 pins
+  and port skew on the two display rows' east_link_up registers (65.8 ps
+  against 45.5). A repair round for those is next. Routing only the
+  changed nets swung between about 7,000 and 700 violations (r34 e, r35),
+  and its cause is not found; make signoff-top now routes every wire
+  again. The tree builder's copy of the AXI clock gate is timed with the
+  AXI clock now, but the balance does not see it (r34 e: AXI port skew
+  117 ps; r35 b passes it);
 - one `make signoff` in one line does not fit a working session at 14
   cores (r33: the tile took 2 hours 17 minutes to its repaired GDS, and
   r29's top needed two ECO rounds after its first routing, the second an
