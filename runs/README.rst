@@ -371,3 +371,13 @@ marks a figure the run did not reach.
      - 0 (global route)
      - 0
      - SIGNOFF FAIL (25 passed; slack, clocks, electrical, levels, record); routing, DRC and LVS pass; 1,736 hold buffers at the hold stage
+   * - r35 b
+     - 86de8b7 to 35a7ab2
+     - top
+     - the ECO round on r35's routed top with every wire routed again (10,540 to 0 violations in five iterations); whole run
+     - -81.4 (sign-off, func, slow)
+     - --
+     - met at every corner
+     - 0 (global route)
+     - 0
+     - setup on 25 endpoints, slew on 28 pins, port skew on 2 registers; routing, LVS, gate-level runs pass
