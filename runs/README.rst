@@ -380,4 +380,4 @@ marks a figure the run did not reach.
      - met at every corner
      - 0 (global route)
      - 0
-     - setup on 25 endpoints, slew on 28 pins, port skew on 2 registers; routing, LVS, gate-level runs pass
+     - SIGNOFF FAIL (25 passed): setup on 25 endpoints, slew on 28 pins, port skew on 2 registers, levels (build folder), record; routing, DRC, LVS, gate-level runs and mutants pass

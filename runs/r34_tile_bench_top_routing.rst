@@ -337,8 +337,13 @@ Hold is met at every corner. What remains is setup on the sideband
 events into the counters' step registers (-81.4 ps, 25 endpoints), slew
 on 28 pins of the counters' repair buffers, and the two display rows'
 east_link_up registers, clocked 66 ps before the port registers' mean.
-The DRC, mutants and levels checks had not ended when this record was
-written; levels fails in this build folder as in r35's run.
+DRC and mutants pass, levels fails in this build folder as in r35's run,
+and record differs from r32's recorded figures:
+
+::
+
+   SIGNOFF FAIL noc_fabric (not signed off): 25 passed; failed: slack,
+   clocks, electrical, levels, record
 
 Not done
 --------

@@ -63,7 +63,7 @@ recorded in [runs/](runs/README.rst).
 | Top, three more ECO rounds that route only what they change, strips 4 and 0 in SLVT, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -34.2 ps (33 endpoints, AXI read address into the counters' read_value and the step registers); output setup -19.8 ps (display link status); hold -5.6 ps (fast, 78 endpoints, router 7's local inputs); port skew 39.9 ps, met at every corner; slew on 8 pins; 0 routing markers; equivalence, rtl, gate-level runs (24 of 24), routing, DRC, LVS, levels, structure, power, IR, mutants and coverage pass | r30, signoff run on cb3d85e |
 | Tile routing | no overflow, no DRC | ECO routing to 0 violations after seven iterations; sign-off: no short, no DRC marker, LVS trace clean | r33, signoff run on 240bc0b |
 | Top, clean build | routed to GDS | r33: stopped at its global-routing stage (452 overflow after 58 minutes, then EST-0005), 6,522 hold buffers; r34 from r33's placement with DR-55's first four fixes: 2,167 hold buffers, 304 overflow, 60 shorts at the tile corners after 20 routing iterations; r35 from synthesis with the west column's cells pulled home: 1,736 hold buffers, no overflow (setup -0.7 ps, no slew miss at global routing), 0 violations after 7 routing iterations | r33 on 60a904b; r34 on 7a71a6b; r35 on 86de8b7 with ef11317's routing settings |
-| Top, r35 b: r35 after one ECO round with every wire routed again, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -81.4 ps (25 endpoints, sideband events into the counters' step registers); hold met at every corner; slew on 28 pins (slow, counters' repair buffers); port skew 65.8 ps from 2 of 1,487 registers (the display rows' east_link_up, 66 ps early); routing, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage and the constraint checks pass; DRC and mutants had not ended at this record | r35 b, signoff run on 86de8b7 |
+| Top, r35 b: r35 after one ECO round with every wire routed again, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -81.4 ps (25 endpoints, sideband events into the counters' step registers); hold met at every corner; slew on 28 pins (slow, counters' repair buffers); port skew 65.8 ps from 2 of 1,487 registers (the display rows' east_link_up, 66 ps early); routing, DRC, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage, mutants and the constraint checks pass; levels fails only in the trial's build folder, which holds no run of the tile: SIGNOFF FAIL (25 passed) | r35 b, signoff run on 86de8b7 |
 | Top, r35 routed, before its ECO round, whole run | 909 ps; port registers within 45.5 ps; no DRC | setup -95.3 ps (33 endpoints, gen_sideband[1]'s event_wake into router 1's step register); hold -2.7 ps slow, -22.5 ps fast (366 endpoints, u_display_r0.out_data into u_tile_r0_c0/disp_in_data); slew on 115 pins (slow); port skew 68.7 ps (slow, 72 of 1,487 registers); routing, DRC, LVS, equivalence, rtl, gate-level runs (24 of 24), IR, power, crossings, structure, coverage and mutants pass; levels failed only because the trial's build folder holds no run of the tile: SIGNOFF FAIL (25 passed) | r35, signoff run on 86de8b7 |
 | Top, r34 layout after one ECO round, whole run | as above | setup -1,172.6 ps (AXI read address into read_value, behind the hold buffers of two earlier rounds); hold -104.8 ps (slow); 10 shorts at the west end of the central channel; AXI port skew 117.1 ps; DRC and levels pass: SIGNOFF FAIL | r34, signoff run on 7a71a6b |
 | Top routing | no overflow, no DRC | r32's rounds G and H routed to 0 violations (5 iterations each); sign-off: no router violation, no short, DRC and LVS pass | r32, signoff run on 498373b |
