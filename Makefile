@@ -628,7 +628,7 @@ ci-parts: ci-model $(addprefix ci-function-,$(BLOCKS)) \
           $(addprefix ci-floorplan-,$(BLOCKS)) \
           ci-checks-router_tile-func ci-checks-router_tile-shift \
           ci-checks-noc_fabric-func ci-checks-noc_fabric-shift \
-          ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan \
+          ci-bad-unconstrained ci-bad-shift-held ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan \
           ci-grid ci-bad-grid \
           ci-measure-cases
 
@@ -668,16 +668,13 @@ ci-top-synth:
 ci-top-floorplan: ci-top-synth ci-tile-abstract
 	$(call ci_part,top-floorplan,$(call ci_orfs,noc_fabric) floorplan)
 
-# Constraints, endpoints, macros and supplies. OpenSTA passes no clock
-# through a clock gate whose SE is held at 1, so in shift mode the
-# registers behind the gates look unconstrained: shift is held to its
-# names alone.
+# Constraints, endpoints, macros and supplies
 .PHONY: ci-checks-router_tile-func ci-checks-router_tile-shift ci-checks-noc_fabric-func ci-checks-noc_fabric-shift
 ci-checks-router_tile-func: ci-tile-place
 	$(call ci_part,checks-router_tile-func,$(call ci_checks,router_tile,$(CI_TILE_PLACED),constraints/router_tile.func.sdc,func,sdc endpoints macros supply,checks_func))
 
 ci-checks-router_tile-shift: ci-tile-place
-	$(call ci_part,checks-router_tile-shift,$(call ci_checks,router_tile,$(CI_TILE_PLACED),constraints/router_tile.shift.sdc,shift,sdc,checks_shift))
+	$(call ci_part,checks-router_tile-shift,$(call ci_checks,router_tile,$(CI_TILE_PLACED),constraints/router_tile.shift.sdc,shift,sdc endpoints,checks_shift))
 
 # The top's endpoints wait for the tile's timing view, which CI lacks
 ci-checks-noc_fabric-func: ci-top-floorplan
@@ -703,9 +700,12 @@ ci-floorplan-noc_fabric: ci-top-floorplan
 	$(call ci_part,floorplan-noc_fabric,$(PYTHON) scripts/check_floorplan.py --block noc_fabric --unstitched $(CI_TOP_PLAN))
 
 # Bad inputs under tests/cases
-.PHONY: ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan
+.PHONY: ci-bad-unconstrained ci-bad-shift-held ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan
 ci-bad-unconstrained: ci-tile-place
 	$(call ci_bad_input,bad-unconstrained,$(call ci_checks,router_tile,$(CI_TILE_PLACED),tests/cases/flow/router_tile_unconstrained.sdc,func,endpoints,bad_unconstrained),FAIL  endpoints)
+
+ci-bad-shift-held: ci-tile-place
+	$(call ci_bad_input,bad-shift-held,$(call ci_checks,router_tile,$(CI_TILE_PLACED),tests/cases/flow/router_tile_shift_held.sdc,shift,endpoints,bad_shift_held),FAIL  endpoints)
 
 ci-bad-unmatched: ci-tile-place
 	$(call ci_bad_input,bad-unmatched,$(call ci_checks,router_tile,$(CI_TILE_PLACED),tests/cases/flow/router_tile_unmatched.sdc,func,sdc,bad_unmatched),FAIL  sdc names)

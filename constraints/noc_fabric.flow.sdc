@@ -8,10 +8,11 @@
 source $::env(CONSTRAINTS_DIR)/noc_fabric.func.sdc
 
 # scan_en free
-# Sign-off holds scan_en at 0 in func and at 1 in shift. The flow leaves it
-# free, so that the shift paths (scan_in and each flop's Q to the next SI,
-# through the tiles' chains too) get their hold repair in the same pass as
-# the functional paths. Since scan_en is a constant in both sign-off
-# modes, no setup path starts at it, and its own hold paths stay timed.
+# Sign-off holds scan_en at 0 in func and times it as an input of the
+# 10 ns scan clock in shift. The flow leaves it free, so that the shift
+# paths (scan_in and each flop's Q to the next SI, through the tiles'
+# chains too) get their hold repair in the same pass as the functional
+# paths. Setup from scan_en exists only in shift, at the scan period, where
+# sign-off checks it. Its hold paths stay timed here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

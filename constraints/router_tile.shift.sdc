@@ -18,8 +18,10 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift holds scan_en high, which opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Shift drives scan_en high, which opens every clock gate. It stays free
+# here and is timed as an input: OpenSTA passes no clock edge through a
+# gate whose test enable is held at 1, and would leave every register
+# behind a gate untimed.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

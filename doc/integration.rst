@@ -362,8 +362,10 @@ axi_* except axi_rst_n         axi_scan_clk  3,000  0      3,000  0
 divider_phase                  scan_clk      --     --     3,000  0
 ============================== ============= ====== ====== ====== ======
 
-``scan_en`` is held high in shift. The reset paths are bounded to 10,000 ps
-from the pin.
+``scan_en`` is timed as an input in shift, not held by case analysis, so
+that the clock reaches every flip-flop through its gate and every scan
+input is checked for setup and hold. The reset paths are bounded to
+10,000 ps from the pin.
 
 5.2 Tile pins inside the fabric
 -------------------------------

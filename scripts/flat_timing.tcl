@@ -44,8 +44,7 @@ set tile_netlist [require_file [setting FLAT_TILE_NETLIST $tile_dir/layout/final
 set spef_name    [dict get {slow SS fast FF} $corner]
 set top_spef     [require_file [setting FLAT_TOP_SPEF $top_dir/parasitics/$spef_name.spef]]
 set tile_spef    [require_file [setting FLAT_TILE_SPEF $tile_dir/parasitics/$spef_name.spef]]
-# Each sign-off mode is timed with its own constraints: func holds scan_en
-# low, shift holds it high at the scan clock
+# Each sign-off mode is timed with its own constraints
 set mode         [setting FLAT_MODE func]
 if {$mode ni {func shift}} {
     cannot_run "FLAT_MODE must be func or shift, not '$mode'"
@@ -142,51 +141,26 @@ if {[catch {
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
 
-# Generated clocks behind a clock gate
-# OpenSTA passes no edge through a clock gate whose test enable is held
-# high, as shift holds scan_en, so a clock generated on such a gate's
-# output starts there with no source latency. The master's arrival at the
-# gate's clock pin is given to it as its source latency.
+# Generated clocks
+# A generated clock whose source pin no edge of its master reaches would be
+# timed from 0 with no source latency.
 if {[catch {
     sta::worst_slack_cmd max
     foreach clock [all_clocks] {
         if {![$clock is_generated]} continue
         set name [get_name $clock]
         foreach source [get_property $clock sources] {
-            set own [::clock_arrival::edges [lindex [$source vertices] 0] rise max]
-            set known 0
-            dict for {key time} $own {
-                if {[lindex $key 0] eq $name && $time > 1e-12} { set known 1 }
+            set reached 0
+            dict for {key time} [::clock_arrival::edges [lindex [$source vertices] 0] rise max] {
+                if {[lindex $key 0] eq $name && $time > 1e-12} { set reached 1 }
             }
-            if {$known} continue
-            set gate_pin [get_pins -quiet [get_full_name [$source instance]]/CLK]
-            if {[llength $gate_pin] != 1} {
-                cannot_run "$name starts at [get_full_name $source] without latency, and its gate has no CLK pin"
+            if {!$reached} {
+                cannot_run "$name starts at [get_full_name $source] without latency"
             }
-            # Arrivals again, after an earlier source's latency was set
-            sta::worst_slack_cmd max
-            set vertex [lindex [$gate_pin vertices] 0]
-            set early ""
-            set late ""
-            foreach side {min max} {
-                dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-                    if {[lindex $key 0] eq $name || [lindex $key 2] ne "rise"} continue
-                    if {$side eq "min"} { set early [sta::time_sta_ui $time] } else { set late [sta::time_sta_ui $time] }
-                }
-            }
-            if {$early eq "" || $late eq ""} {
-                cannot_run "no master clock arrives at [get_full_name $gate_pin] for $name"
-            }
-            # At the source pin, since a clock on several gates (the tree
-            # builder's copies) takes its master's arrival at each
-            set_clock_latency -source -early -clock [get_clocks $name] $early $source
-            set_clock_latency -source -late -clock [get_clocks $name] $late $source
-            puts [format "%s source latency %.1f to %.1f ps, its master's arrival at %s" $name $early $late \
-                [get_full_name $gate_pin]]
         }
     }
 } message]} {
-    cannot_run "setting the generated clocks' source latency failed: $message"
+    cannot_run "checking the generated clocks' source latency failed: $message"
 }
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,7 @@
 # ============================================================================
 # A bad case for flat_timing.tcl's generated clocks: the clock generated at
 # the first block's output buffer has no source latency, since the buffer's
-# arcs are disabled, and no clock gate's CLK pin is there to take its
-# master's arrival from. The script must stop, not time the clock from 0.
+# arcs are disabled. The script must stop, not time the clock from 0.
 
 source tests/cases/flat/case_top.sdc
 set_disable_timing [get_cells u_first/drive]
