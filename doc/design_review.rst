@@ -29,8 +29,9 @@ marked so.
      - bench run wake, at IDLE_CYCLES 0, 1 and 15, passes; the cycle-level
        protocol model reaches the case and passes
    * - DR-2
-     - With D = 3 and a seven-cycle local credit loop, two classes carry
-       0.857 flit per cycle, short of one.
+     - With D = 3, 2D covers a six-cycle local credit loop with no cycle to
+       spare, and one more cycle in the loop leaves two classes at 0.857
+       flit per cycle, short of one.
      - serious
      - D = 4, and 2D covers the longest credit loop (specification 4.1).
      - bench run stream: 1,000 flits per 1,000 cycles on the measured

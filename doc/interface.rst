@@ -132,8 +132,8 @@ is held low can only lengthen an AXI period, never shorten it.
 
 A packet is one or more flits on one VC. Its first flit has ``head`` set and
 its last flit has ``tail`` set. A single-flit packet has both. The head flit
-carries the destination router in its low bits. The other bits, and every bit
-of body and tail flits, are payload and are delivered unchanged.
+carries the destination router in its low bits. Every bit of every flit, the
+destination bits included, is delivered unchanged.
 
 ============ ==================================================================
 Head bits    Meaning
@@ -310,19 +310,30 @@ Unmapped address                                    SLVERR      none, reads 0
 Address not a multiple of four                      the word that contains it
 =================================================== =========== ==============
 
+Each access is judged at the AXI edge that loads its response, which for a
+write is the edge that takes it and for a read is the second AXI edge after
+its address is accepted. A counter access gets SLVERR, and STATUS bit 0 reads
+1, when that edge lies from the second core clock edge after ``core_rst_n``
+is asserted up to the edge before the one at which ``loc{k}_link_up`` rises.
+A counter read whose address is accepted shortly before ``core_rst_n`` is
+asserted can therefore get SLVERR. A counter read whose address is accepted
+at or after the fourth core clock edge before ``loc{k}_link_up`` rises gets
+OKAY and the count since the reset.
+
 7.3 Concurrent requests
 -----------------------
 
 The slave holds one write and one read at a time. A write is taken when both
 its address and its data have been accepted, which may happen in either order
-or together. The slave does not accept a new write address or data until the
-write response has been accepted, nor a new read address until the read data
-has been accepted.
+or together. The slave does not accept a new write address or data before the
+AXI cycle after the one in which the write response is accepted, nor a new
+read address before the AXI cycle after the one in which the read data is
+accepted.
 
-When a read and a write are taken in the same AXI cycle, the write is
-performed first, so a read of the same register returns the new value. This
-holds for counters too: a read in the same cycle as a clearing write returns 0
-plus the events counted after the clear.
+A read of a configuration register returns its value after every write taken
+up to the AXI edge after the one that accepts its address. A read of a
+counter whose address is accepted in the AXI cycle in which a clearing write
+to that counter is taken returns 0 plus the events counted after the clear.
 
 A counter counts each event exactly once. Events reach the counter at most
 eight core cycles after they happen in the router, so a read made sixteen
@@ -333,8 +344,10 @@ those two times. A clearing write loses no event that reaches the counter
 after its AXI cycle.
 
 A write to a configuration register reaches the router within three core
-cycles. Gating configuration may change at any time. A change never loses,
-duplicates or reorders a flit. It only changes when domains may sleep.
+clock edges of the AXI edge at which the write is taken, and a domain that the
+write wakes takes flits from the fourth core cycle after that edge. Gating
+configuration may change at any time. A change never loses, duplicates or
+reorders a flit. It only changes when domains may sleep.
 
 8 Ordering and arbitration
 ==========================

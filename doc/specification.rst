@@ -308,7 +308,8 @@ still needs a cycle without demand.
 Domain             Demand
 ================== ===========================================================
 Input VC (p, v)    a flit on port p's pins, any of port p's wake lines, a flit
-                   in the VC buffer, or a flit in port p's bypass register
+                   in the VC buffer, or in port p's bypass register, up to the
+                   edge of its grant
 Output o           a flit on any input's pins routed to o, any VC front routed
                    to o, a registered grant to o, or a flit in output
                    register o
@@ -480,9 +481,10 @@ needed before the counts mean anything, as before the change.
 Two message classes must fill every link, so 2D must cover the longest credit
 loop. The mesh loop is five cycles. The local loop is five cycles for the
 agent described in the interface specification, and an agent that takes one
-more cycle to count its credits makes it seven. D = 2 covers neither, and
-D = 3 covers only the five-cycle loops. D = 4 is chosen. It covers a loop of
-up to eight cycles, which leaves one cycle for a later allocator stage.
+more cycle to count its credits makes it six. D = 2 covers neither, D = 3
+covers both with no cycle to spare, and D = 4 covers a loop of up to eight
+cycles. D = 4 is chosen for the two cycles that it leaves beyond the
+six-cycle loop, which allow a later allocator stage.
 
 The first synthesis counted both depths. Yosys with the slow RVT library,
 before scan, gave the following sizes.
@@ -494,10 +496,10 @@ D = 3     16,282     6,041        97.6%                3,349 um2
 D = 4     20,385     7,542        97.8%                4,154 um2
 ========= ========== ============ ==================== ============
 
-D = 4 is the only depth that meets the throughput rule, and it is also the
-one nearer the planned 25,600 cells. The flow's synthesis for speed (three
-threshold voltages) gives 22,815 cells at D = 4, and the placed tile with
-scan and its repair buffers has about 25,300. That measured size is the
+D = 4 is the smallest depth that meets the throughput rule with a cycle to
+spare, and it is also the one nearer the planned 25,600 cells. The flow's
+synthesis for speed (three threshold voltages) gives 22,815 cells at D = 4,
+and the placed tile with scan and its repair buffers has about 25,300. That measured size is the
 tile's planned size from here on. No logic was added or removed to move it.
 
 The top's own logic (AXI slave, configuration, 56 activity counters of 32
