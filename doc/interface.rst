@@ -298,17 +298,19 @@ clears the counter to zero, whatever the data.
 7.2 Responses
 -------------
 
-=================================================== =========== ==============
+Each access gets the response below.
+
+=================================================== =========== ===========================
 Access                                              Response    Effect
-=================================================== =========== ==============
+=================================================== =========== ===========================
 Configuration register, any time                    OKAY        as above
 Counter, core domain out of reset                   OKAY        as above
 Counter, during a core reset                        SLVERR      none, reads 0
 STATUS read                                         OKAY        none
 STATUS write                                        OKAY        none
 Unmapped address                                    SLVERR      none, reads 0
-Address not a multiple of four                      the word that contains it
-=================================================== =========== ==============
+Address not a multiple of four                      as the word that contains it
+=================================================== =========== ===========================
 
 Each access is judged at the AXI edge that loads its response, which for a
 write is the edge that takes it and for a read is the second AXI edge after

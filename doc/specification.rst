@@ -499,8 +499,8 @@ D = 4     20,385     7,542        97.8%                4,154 um2
 D = 4 is the smallest depth that meets the throughput rule with a cycle to
 spare, and it is also the one nearer the planned 25,600 cells. The flow's
 synthesis for speed (three threshold voltages) gives 22,815 cells at D = 4,
-and the placed tile with scan and its repair buffers has about 25,300. That measured size is the
-tile's planned size from here on. No logic was added or removed to move it.
+and the placed tile with scan and its repair buffers has about 25,300.
+That measured size is the tile's planned size from here on. No logic was added or removed to move it.
 
 The top's own logic (AXI slave, configuration, 56 activity counters of 32
 bits, local-port retiming, display input stages, resets) counts about 15,500
