@@ -2077,11 +2077,11 @@ module noc_fabric_tb;
     end
   endtask
 
-  // Power workloads run in the low-power configuration that software
-  // writes after reset: every domain may sleep, after one idle cycle
-  task automatic low_power_configuration();
-    config_set_all(1, 32'h0, "IDLE_CYCLES 0 for the power workloads");
-    config_set_all(2, 32'h0, "EVER_ON 0 for the power workloads");
+  // Operating configuration, written by software after reset. Every domain
+  // but the local VC0 and VC2 may sleep after one idle cycle.
+  task automatic operating_configuration();
+    config_set_all(1, 32'h0, "IDLE_CYCLES 0 in operation");
+    config_set_all(2, 32'h0005_0000, "EVER_ON local VC0 and VC2 in operation");
   endtask
 
   // ==========================================================================
@@ -2106,7 +2106,7 @@ module noc_fabric_tb;
     int activity;
 
     power_on();
-    low_power_configuration();
+    operating_configuration();
     wait_cycles(100);
     read_activity(at_start);
     wait_cycles(20);
@@ -2144,7 +2144,7 @@ module noc_fabric_tb;
 
     // Every sleepable domain asleep, then woken by GATE_EN
     wait_cycles(100);
-    check_sleep_census("at the reset configuration");
+    check_sleep_census("in the operating configuration");
     config_set_all(2, 32'h0, "census");
     config_set_all(1, 32'd15, "census");
     config_set_all(0, 32'h1, "census");
@@ -2320,7 +2320,7 @@ module noc_fabric_tb;
     real rate;
 
     power_on();
-    low_power_configuration();
+    operating_configuration();
     for (int k = 0; k < ROUTERS; k++) begin
       set_receive(k, 8, 4'b1111, 256);
     end
@@ -2356,7 +2356,7 @@ module noc_fabric_tb;
     real rate;
 
     power_on();
-    low_power_configuration();
+    operating_configuration();
     for (int k = 0; k < ROUTERS; k++) begin
       set_receive(k, 8, 4'b1111, 256);
       set_traffic(k, TRAFFIC_LIST, 256, 4'b1111, 8'hFF, 5);

@@ -1590,13 +1590,13 @@ module router_tile_tb;
     display_rate = 0;
   endtask
 
-  // Written by software after reset for the power workloads: every domain
-  // may sleep, after one idle cycle
-  task automatic low_power_configuration();
+  // Operating configuration, written by software after reset. Every domain
+  // but the local VC0 and VC2 may sleep after one idle cycle.
+  task automatic operating_configuration();
     step(6);
     cfg_idle_cycles = 4'd0;
     step(6);
-    cfg_ever_on = '0;
+    cfg_ever_on = EVER_ON_RESET;
     step(6);
   endtask
 
@@ -1678,7 +1678,7 @@ module router_tile_tb;
     real one_class;
 
     power_on(2, 0);
-    low_power_configuration();
+    operating_configuration();
     mesh_neighbours();
     for (int p = 0; p < PORTS; p++) begin
       traffic_rate[p]  = 100;
@@ -1722,17 +1722,18 @@ module router_tile_tb;
     $display("FIGURE single_class_flits_per_kcycle %s", number_text(one_class));
   endtask
 
-  // Idle tile in the low-power configuration, with the sleep census before
-  // and after, then one flit from every input into its sleeping buffers
+  // Idle tile in the operating configuration, with the sleep census before
+  // and after, then one flit from every input
   task automatic test_idle();
     int activity;
     int caught;
+    int sleeping;
 
-    // Local VC0 and VC2 stay awake at the reset configuration
+    // Local VC0 and VC2 stay awake at reset and in operation
     power_on(2, 0);
     step(60);
     sleep_census(23, "at the reset configuration");
-    low_power_configuration();
+    operating_configuration();
     step(100);
 
     $display("FIGURE idle_start_ns %0.1f", $realtime);
@@ -1746,21 +1747,27 @@ module router_tile_tb;
     if (activity != 0) begin
       fail($sformatf("%0d cycles with activity on the outputs of an idle tile", activity));
     end
-    sleep_census(25, "after the idle window");
+    sleep_census(23, "after the idle window");
 
-    // Each flit arrives one cycle after its wake and meets a sleeping buffer
+    // Each flit arrives one cycle after its wake. The bypass register
+    // catches it unless its VC is ever-on (local VC0 and VC2).
     step(20);
+    sleeping = 0;
     for (int p = 0; p < PORTS; p++) begin
+      int v;
+      v = random_below(VCS);
+      sleeping += int'(!cfg_ever_on[4 * p + v]);
       sender_style[p] = STYLE_LOCAL;
-      make_packet(p, random_below(VCS), random_below(8), 1, (p + 1) % PORTS, 1'b1, 1'b0);
+      make_packet(p, v, random_below(8), 1, (p + 1) % PORTS, 1'b1, 1'b0);
     end
     caught = 0;
     for (int n = 0; n < 12; n++) begin
       step(1);
       caught += $countones(event_bypass);
     end
-    if (caught != PORTS) begin
-      fail($sformatf("%0d bypass captures for one flit into each sleeping input, %0d expected", caught, PORTS));
+    if (caught != sleeping) begin
+      fail($sformatf("%0d bypass captures for one flit into each input, %0d expected for the sleeping buffers",
+                     caught, sleeping));
     end
     drain(100);
 
@@ -1782,7 +1789,7 @@ module router_tile_tb;
     real rate;
 
     power_on(1, 1);
-    low_power_configuration();
+    operating_configuration();
     mesh_neighbours();
     traffic_rate[LOCAL]  = 20;
     traffic_route[LOCAL] = ONWARD_ROUTE;
