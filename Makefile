@@ -629,7 +629,7 @@ ci-parts: ci-model $(addprefix ci-function-,$(BLOCKS)) \
           ci-checks-router_tile-func ci-checks-router_tile-shift \
           ci-checks-noc_fabric-func ci-checks-noc_fabric-shift \
           ci-bad-unconstrained ci-bad-unmatched ci-bad-macros ci-bad-supply ci-bad-floorplan \
-          ci-grid ci-bad-grid \
+          ci-grid ci-bad-grid ci-bad-grid-sparse \
           ci-measure-cases
 
 # Function
@@ -721,14 +721,18 @@ ci-bad-floorplan:
 	$(call ci_bad_input,bad-floorplan,$(PYTHON) scripts/check_floorplan.py --block router_tile tests/cases/floorplan/router_tile_bad_pins.def,FAIL  pin sides)
 
 # The top's grid on CI's floorplan: the committed grid within the what-if's
-# budget, and r21's grid over it
-.PHONY: ci-grid ci-bad-grid
+# budget, r21's grid far over it, and a sparse M8 mesh just over it
+.PHONY: ci-grid ci-bad-grid ci-bad-grid-sparse
 ci-grid: ci-top-floorplan
 	$(call ci_part,grid,$(MAKE) --no-print-directory grid-whatif GRID_DB=$(CI_TOP_PLAN) GRID_OUT=$(CI_DIR)/grid)
 
 ci-bad-grid: ci-top-floorplan
 	$(call ci_bad_input,bad-grid,$(MAKE) --no-print-directory grid-whatif GRID_DB=$(CI_TOP_PLAN) GRID_OUT=$(CI_DIR)/bad_grid \
 	    GRID_PDN=$(CURDIR)/tests/cases/grid/pdn_r21.tcl,GRID_WHATIF VDD .* FAIL)
+
+ci-bad-grid-sparse: ci-top-floorplan
+	$(call ci_bad_input,bad-grid-sparse,$(MAKE) --no-print-directory grid-whatif GRID_DB=$(CI_TOP_PLAN) GRID_OUT=$(CI_DIR)/bad_grid_sparse \
+	    GRID_PDN=$(CURDIR)/tests/cases/grid/pdn_sparse_m8.tcl,GRID_WHATIF VDD .* FAIL)
 
 # The measurement scripts on their good and bad cases
 .PHONY: ci-measure-cases

@@ -20,9 +20,12 @@
 # the database, for comparing grids on one floorplan.
 #
 # Prints GRID_WHATIF VDD x% VSS y% budget z% PASS|FAIL and exits non-zero
-# above GRID_BUDGET_PCT, or where the analysis can't run. The default budget
-# of 2.5% leaves 0.5% of the 3% limit for the drop inside a tile (0.30% and
-# 0.32% at full load in r20, 0.4% at 1.25 times).
+# above GRID_BUDGET_PCT, or where the analysis can't run. The limits give
+# the top 1.9% and the tile 0.5% of the supply at full load, 3% in all at
+# 1.25 times full load. The drop here is at 1.25 times, so the default
+# budget is the top's share scaled alike: 1.9% x 1.25 = 2.375%, which
+# leaves 0.5% x 1.25 = 0.625% for the drop inside a tile (0.30% and 0.32%
+# at full load in r20, 0.4% at 1.25 times).
 #
 # Environment: GRID_DB, GRID_SOURCES, GRID_OUT, and optionally GRID_PDN,
 # GRID_TILE_W, GRID_TOP_W (W), GRID_BUDGET_PCT, GRID_LIB.
@@ -46,7 +49,7 @@ foreach name {GRID_DB GRID_SOURCES GRID_OUT} {
 }
 set tile_w   [env_or GRID_TILE_W 0.0160]
 set top_w    [env_or GRID_TOP_W 0.0205]
-set budget   [env_or GRID_BUDGET_PCT 2.5]
+set budget   [env_or GRID_BUDGET_PCT 2.375]
 set supply   0.7
 file mkdir $::env(GRID_OUT)
 

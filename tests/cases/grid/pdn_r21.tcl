@@ -2,7 +2,7 @@
 # pdn_r21.tcl  The top's grid of r21, a bad input for grid_whatif.tcl
 # ============================================================================
 # M8 and M9 straps of 1.6 um every 50 um and a tile halo of 1.08 um: on
-# CI's floorplan the what-if drops 6.98% of VDD, over its 2.5% budget.
+# CI's floorplan the what-if drops 6.97% of VDD, over its 2.375% budget.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

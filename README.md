@@ -86,7 +86,7 @@ recorded in [runs/](runs/README.rst).
 | Two ports at half injection | at most 35% of full load | 31.7% of the fabric (33.86 of 106.69 mW; top's cells 5.14 mW, tiles 28.72 mW), each tile instance replayed, with IDLE_CYCLES 0 and EVER_ON 0 written after reset (specification 4.5); the estimate that counts all eight tiles at a loaded tile's run reads 37.0% (43.97 of 118.91 mW, power_ratios.py fails) and is not the measurement; at the reset values 38.7% (r30); the tile's own bench, its local input at half injection, 24.7% (3.95 of 16.00 mW) | r32, instance_power.py and power_ratios.py on 498373b; reset values: r30, instance_power.py on 9ba129a; tile bench: power_ratios.py on d198518 |
 | Hold buffers by path | caused, not padded | top (r29 hold stage): 4,396, of which 3,439 behind input ports, 591 on scan shift paths, 366 between the top's registers (r26: 6,417, 5,506, 819, 92); final top (r30): 6,807, after its rounds' hold repair with 20 ps at the tiles' clock pins (r29: 6,229); tile (r26 tree stage): 2,429, of which 1,844 on scan shift paths and 585 behind inputs | r29, hold_classes.tcl on 9f62ca3; r26 on 2f18eb7 and cb70cd1 |
 | Static IR drop at 1.25x full load | 3% (tile 0.5%, top 1.9% at full load) | VDD 1.88% (in u_tile_r0_c3), VSS 1.72% (u_tile_r0_c2); top's own cells 1.41% and 0.94%, the tile's own run 0.39% and 0.42%; at full load top 1.19% (VDD), tile 0.33%. Pictures: [VDD](runs/pictures/noc_fabric_r30_ir_vdd.png), [VSS](runs/pictures/noc_fabric_r30_ir_vss.png) | r30, ir_map.py and the signoff ir check on cb3d85e (r32 on 498373b: the same VDD 1.88%, VSS 1.72%, top 1.19% at full load); tile r29 |
-| Top's grid alone, floorplan what-if at 1.25x | estimate, 2.5% budget within the 3% | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
+| Top's grid alone, floorplan what-if at 1.25x | estimate, 2.375% budget (the top's 1.9% at full load, times 1.25) | VDD 1.37%, VSS 1.22% (r21's grid: 6.98%, 6.21%) | r23, grid_whatif.tcl on 4548f00 |
 | Tile cells | 25,600 planned | 28,687 placed (taps and fill aside), 2,510 of them hold buffers | r22, 6_final.odb of e75a084 |
 | Top's own cells | 11,800 planned | 35,536 placed in r32; r31: 35,469; r30: 35,225 (6,807 hold buffers) | r32, cell_shares.py on 498373b |
 
@@ -189,7 +189,7 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each (the tile's beside the top's build, `make signoff-streams`, SIGNOFF_TILE_CORES of NUM_CORES), then `make measure` (hours, outside CI) |
 | `make measure` | Scan shift, reset simulation, cell shares, flat timing, power ratios and IR maps on the final databases |
 | `make report-router_tile`, `make report-noc_fabric` | Slack, worst paths, port paths and threshold-voltage mix at the slow corner |
-| `make grid-whatif` | Static drop of the top's grid on its floorplan, an estimate for choosing the grid (fails over 2.5%) |
+| `make grid-whatif` | Static drop of the top's grid on its floorplan, an estimate for choosing the grid (fails over 2.375%) |
 | `make probe-noc_fabric` | Clock arrivals at the tile pins and the top's registers, and slack, with placement and global-routing parasitics |
 | `make hold-classes-router_tile`, `make hold-classes-noc_fabric` | Hold buffers counted by the path they delay (HOLD_DB names the database) |
 | `make power-instances` | Power of the three workloads with each tile instance replayed from its own pins in the fabric bench |
