@@ -38,11 +38,11 @@ router_tile,cell_area_um2,4980.66
 router_tile,core_area_um2,9395.42
 router_tile,die_area_um2,9818.83
 router_tile,excepted_endpoints,0
-router_tile,exceptions,2
-router_tile,hold_slack_ns,0.006439
+router_tile,exceptions,1
+router_tile,hold_slack_ns,0.005535
 router_tile,period_ns,0.909
 router_tile,power_mw,16.0012
 router_tile,setup_slack_ns,0.010312
 router_tile,synth_cells,22641
-router_tile,timed_endpoints,31660
+router_tile,timed_endpoints,39349
 router_tile,wire_length_um,239641
