@@ -418,12 +418,11 @@ marked so.
        tile with no traffic (38.7% of full load, r30 measured by
        domain).
      - serious
-     - The power workloads run in the low-power configuration that
-       software writes after reset, IDLE_CYCLES 0 and EVER_ON 0, at all
-       three workloads alike (specification 4.5). The reset values stay
-       as the architecture fixes them, and the ratios at reset values
-       are given beside. Half injection 31.7%, idle 10.3%.
-     - r30, instance_power.py
+     - Open. The power workloads run in the operating configuration,
+       IDLE_CYCLES 0 and EVER_ON 0x0005_0000, which keeps the local VC0
+       and VC2 clocked as the statement of work asks (specification
+       4.5). Half injection 35.1% against 35%, idle 14.5%.
+     - r36, instance_power.py
    * - DR-46
      - A mutant that inverts the clear of FLITS_SOUTH (router 6, counter
        2) survives the top's mutant run. That counter never counts in the

@@ -492,10 +492,13 @@ points, because they overhang the ends of their M9 straps.
 
 The power of each workload is given below, at the typical corner over the
 bench's window. The full load is uniform random traffic that saturates
-every local port, with the display bus streaming. The workloads run with
-IDLE_CYCLES 0 and EVER_ON 0, written after reset (design specification
-4.5). Each tile instance is replayed on the routed tile from its own pins in
-the fabric's run, and the top's own cells are measured on the routed top.
+every local port, with the display bus streaming. The workloads run in the
+operating configuration, written after reset: IDLE_CYCLES 0 and EVER_ON
+0x0005_0000, so that the local VC0 and VC2 of every router stay clocked
+and every other domain sleeps after one idle cycle (design specification
+4.5). Each tile instance is replayed on the routed tile from its own pins
+in the fabric's run, and the top's own cells are measured on the routed
+top.
 
 .. list-table:: Power
    :header-rows: 1
@@ -508,34 +511,34 @@ the fabric's run, and the top's own cells are measured on the routed top.
      - Run
    * - Full load
      - Top with its tiles
-     - 106.63 mW
+     - 105.81 mW
      - --
-     - r30
+     - r36
    * - Idle
      - Top with its tiles
-     - 10.94 mW
-     - 10.3% (limit 15%)
-     - r30
+     - 15.36 mW
+     - 14.5% (limit 15%)
+     - r36
    * - Two local ports at half injection, display bus idle
      - Top with its tiles
-     - 33.85 mW
-     - 31.7% (limit 35%)
-     - r30
+     - 37.13 mW
+     - 35.1% (limit 35%, missed)
+     - r36
    * - Full load
      - Busiest tile
      - 12.95 mW
      - --
-     - r30
+     - r36
    * - Two local ports at half injection, display bus idle
      - Tile that injects
-     - 4.92 mW
-     - 38.3% of its full load
-     - r30
+     - 4.97 mW
+     - 38.7% of its full load
+     - r36
 
-At the reset values of IDLE_CYCLES and EVER_ON the half-injection workload
-draws 41.29 mW, 38.7% of full load, so software must write both registers
-after reset to reach the figures above. The sign-off power check, which
-counts each tile at its own run's 12.97 mW, reads 118.72 mW at full load.
+The half-injection workload misses its limit by 0.1 point, since the two
+ever-on buffers of each router clock their free slots in every cycle
+(0.55 mW a tile). The sign-off power check, which counts each tile at its
+own bench's 16.00 mW, reads 142.17 mW at full load.
 
 6.4 Static drop
 ---------------

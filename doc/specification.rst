@@ -650,16 +650,14 @@ half injection the local input takes one flit every other cycle on
 average while the mesh inputs are idle. No tile of the 2x4 mesh carries
 this full load, since its south port is tied off, so these figures
 describe the tile and not the fabric. On the current routed tile they
-read 16.00 mW at full load, 1.09 mW idle (6.8%) and 3.95 mW at half
-injection (24.7%).
+read 16.00 mW at full load, 1.64 mW idle (10.3%) and 4.10 mW at half
+injection (25.6%).
 
-The workloads run in the low-power configuration that software writes
+The workloads run in the operating configuration that software writes
 after reset: IDLE_CYCLES 0, so that a domain sleeps after one idle cycle,
-and EVER_ON 0, so that the local VC0 and VC2 may sleep too. The reset
-values (IDLE_CYCLES 4, EVER_ON 0x0005_0000) keep every VC domain of a port
-open for four cycles after its last flit, each clocking its free slot, and
-the two local VCs always open. At half injection that costs the tiles
-7.7 mW, and the half-injection ratio is then above its limit.
+and EVER_ON 0x0005_0000, its reset value, so that the local port's VC0
+and VC2 (the CPU's request and response channels) stay clocked in every
+router while every other domain may sleep.
 
 The measured power is given below.
 
@@ -667,18 +665,20 @@ The measured power is given below.
 Workload            Total      Internal   Switching  Leakage    Of full    Window
                     (mW)       (mW)       (mW)       (mW)       load       (ns)
 =================== ========== ========== ========== ========== ========== ===========
-Full load, fabric   106.63     68.82      37.10      0.70       --         379.5-2554.7
-Idle, fabric        10.94      7.05       3.07       0.82       10.3%      406.8-2224.3
-Half, fabric        33.85      22.74      10.32      0.79       31.7%      288.6-2205.7
+Full load, fabric   105.81     67.94      37.15      0.72       --         379.5-2554.7
+Idle, fabric        15.36      10.12      4.40       0.84       14.5%      406.8-2224.3
+Half, fabric        37.13      24.98      11.35      0.80       35.1%      288.6-2205.7
 Full load, tile     12.95      8.28       4.60       0.08       --         379.5-2554.7
-Idle, tile          1.09       0.71       0.28       0.09       8.4%       406.8-2224.3
-Half, tile          4.92       3.30       1.53       0.09       38.3%      288.6-2205.7
+Idle, tile          1.64       1.11       0.44       0.09       12.7%      406.8-2224.3
+Half, tile          4.97       3.34       1.54       0.09       38.7%      288.6-2205.7
 =================== ========== ========== ========== ========== ========== ===========
 
-The fabric rows hold the top's own cells (14.97, 2.26 and 5.13 mW) and the
+The fabric rows hold the top's own cells (14.16, 2.24 and 4.99 mW) and the
 eight tiles. The tile rows are the busiest tile of each workload (u_tile_r0_c2
 at full load, u_tile_r1_c1, which injects, at half injection), and the limits
-of 15% and 35% apply to the fabric. These figures are from run r30
-(instance_power.py, commit cb3d85e). At the reset values the same method
-gave 41.29 mW at half injection and 15.35 mW idle, against 106.80 mW at full
-load (38.7% and 14.4%).
+of 15% and 35% apply to the fabric. These figures are from run r36
+(instance_power.py, commit 54f49e3). The half-injection workload misses its
+limit of 35% by 0.1 point. The two ever-on buffers of each router clock
+their free slots in every cycle, which costs 0.55 mW a tile (1.64 mW idle
+against 1.09 mW with every domain allowed to sleep, in the tile's own bench
+on the same layout in r34), or 4.4 mW of the fabric's 37.13 mW.
