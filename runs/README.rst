@@ -381,3 +381,13 @@ marks a figure the run did not reach.
      - 0 (global route)
      - 0
      - SIGNOFF FAIL (25 passed): setup on 25 endpoints, slew on 28 pins, port skew on 2 registers, levels (build folder), record; routing, DRC, LVS, gate-level runs and mutants pass
+   * - r36
+     - 54f49e3 to 1ab4a47
+     - both
+     - both levels built again on an empty build folder (tile at 12 threads, top at 10) with scan_en free in shift, the power workloads in the operating configuration (EVER_ON 0x0005_0000) and the what-if budget at 2.375%; whole runs of both levels, power workloads, flat timing, scan shift, reset simulation, cell shares, IR maps; the layouts equal r33's tile and r35 b's top
+     - +10.31 (sign-off, tile); -81.4 (sign-off, top, func, slow)
+     - --
+     - +5.54 (tile, shift, fast); +0.69 (top, fast)
+     - 0 (global route)
+     - 0
+     - tile SIGNOFF PASS (27 passed); top SIGNOFF FAIL (26 passed: setup, slew, port skew), SIGNOFF OPEN with them pending (--record); half injection 35.1%, idle 14.5%; 28,687 tile and 33,229 top cells

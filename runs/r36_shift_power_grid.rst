@@ -81,6 +81,15 @@ same misses.
    clocks, electrical, record
 
 Levels now passes, since the build folder holds the tile's passing run.
+With those three misses listed in signoff/pending, ``signoff run
+signoff/noc_fabric.toml --record -j 10`` (its own --out, on 1ab4a47)
+recorded the top's figures in runs/signoff.csv:
+
+::
+
+   SIGNOFF OPEN noc_fabric (not signed off): 26 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+   record
 
 Power in the operating configuration
 ------------------------------------
@@ -144,7 +153,7 @@ Flat timing (``make flat-timing NUM_CORES=3``):
    FLAT_TIMING func slow -80.7 -9.0 FAIL
    FLAT_TIMING shift slow 722.3 -9.0 FAIL
    FLAT_TIMING func fast 159.9 -11.3 FAIL
-   FLAT_TIMING shift fast SHIFT_FAST
+   FLAT_TIMING shift fast 3152.5 -11.3 FAIL
 
 Setup at the slow corner is the top's own miss that sign-off reads
 (-80.7 against -81.4 ps). The hold misses of the top lie on the AXI inputs (``axi_awaddr[6]`` into
@@ -154,10 +163,16 @@ corner. The script counts the AXI budgets from ``ar_address[11]``, which
 the clock reaches through the tree builder's copy of the AXI gate, while
 the capturing registers sit behind the original gate and its delay chain.
 Sign-off reads the same two AXI paths at +33.6 and +40.7 ps (slow) and
-+19.5 and +15.0 ps (fast) from its own reference register. At the fast corner two tile to tile paths into
++19.5 and +15.0 ps (fast), with the same reference register and the same
+data arrival (710.9 ps at ``clear_request``, slow). The difference is the
+clock reconvergence credit: sign-off traces the reference register's
+clock through the original AXI gate and credits 63.8 ps of common path,
+the flat session traces it through the gate's copy and credits 21.2 ps.
+axi_scan_clk is generated on both gates' outputs, and the two timers take
+different sources for it. At the fast corner two tile to tile paths into
 u_tile_r0_c1 read -0.4 ps, within the 4 to 6 ps by which a block's hold
-reads worse flat than alone. Every path inside a tile meets in shift
-(+23.2 ps slow).
+reads worse flat than alone. Every path inside a tile meets in both modes
+(+23.2 ps slow, +6.4 ps fast), and shift reads the same hold as func.
 
 Not done
 --------
