@@ -332,6 +332,18 @@ eco-repair-noc_fabric: eco-parasitics-noc_fabric
 	    ECO_OUTPUT=$(CURDIR)/$(call results,noc_fabric)/6_1_fill.odb
 	$(call orfs,noc_fabric) do-6_report do-gds
 
+# A second round on the routed top: a hold buffer before each input that
+# flat timing read under 5 ps at the fast corner, where sign-off passed
+# (flow/noc_fabric/eco_flat_hold.tcl, on r36's database), then the fast
+# corner's hold repair; the slow session's hold repair and the routing of
+# the changed nets follow
+ECO_FLAT_HOLD_SETTINGS = $(CURDIR)/flow/noc_fabric/eco_flat_hold.tcl
+.PHONY: eco-flat-hold-noc_fabric
+eco-flat-hold-noc_fabric:
+	$(MAKE) -j 1 eco-repair-noc_fabric ECO_REPAIR_FAST_STEPS='buffer_loads hold' \
+	    ECO_REPAIR_FAST_SETTINGS=$(ECO_FLAT_HOLD_SETTINGS) ECO_REPAIR_SLOW_STEPS=hold \
+	    ECO_REROUTE_ALL=0 ECO_DRT_END_ITERATION=20
+
 # Clock cells of the branches that ECO_CLOCK_VT_ROOTS names, and the cells
 # of ECO_CLOCK_VT_CELLS, swapped to their SLVT twins on the routed top, with
 # no new wire (r30: strips 4 and 0 stood up to 54 ps after the port
@@ -518,6 +530,7 @@ signoff-tile-run:
 signoff-top:
 	$(MAKE) -j 1 finish-noc_fabric NUM_CORES=$(top_cores)
 	$(MAKE) -j 1 eco-noc_fabric ECO_REROUTE_ALL=1 ECO_DRT_END_ITERATION=20 NUM_CORES=$(top_cores)
+	$(MAKE) -j 1 eco-flat-hold-noc_fabric NUM_CORES=$(top_cores)
 	signoff run signoff/noc_fabric.toml -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
