@@ -602,3 +602,23 @@ marked so.
      - r34 and r35 (runs/r34_tile_bench_top_routing.rst); open: the
        round after routing, whose routing swings (r34 e, r35), and the
        balance of the gate's copy
+   * - DR-56
+     - Sign-off times the top with each tile as its timing view and passed
+       hold at the fast corner by 0.69 ps (r36), while flat timing of the
+       same layout missed it by 11.3 ps. The AXI input budgets count from
+       a register that the copy of the AXI gate clocks; the capturing
+       registers sit behind the original gate, up to 65 ps later, and
+       the two clock paths part near the root, but sign-off's session
+       credits the common path through the original gate (over 60 ps
+       against 13.8). Column 1's tiles are clocked about 50 ps after
+       column 2's, and the views hide the derated clock paths inside
+       both tiles (DR-44): the west flits from column 2 read -0.4 ps.
+     - moderate
+     - A second ECO round on the routed top puts a hold buffer before the
+       first load of each input port and tile input net with a flat path
+       under 5 ps at the fast corner, every path into each endpoint
+       counted (61 inputs, flow/noc_fabric/eco_flat_hold.tcl, make
+       eco-flat-hold-noc_fabric, run by make signoff-top). Flat hold is
+       then +5.1 ps fast and +19.3 ps slow in both modes, as at sign-off.
+       Open: the gate copy's place in the clock balance (DR-55).
+     - r37: sign-off and flat timing of the top

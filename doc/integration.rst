@@ -46,10 +46,10 @@ k = 4 to 7  u_tile_r1_c{k-4}  k-4    1   MX          north
 The top routes its signals on M2 to M7, and M8 and M9 carry the power mesh.
 The tiles route on M1 to M6 and have their supply pins on M6.
 
-Each level's layout passes its whole sign-off run: the tile in r29
-(rebuilt from the committed flow), the top in r32, after ECO rounds on its
-routed database. Release 1.0, built by one ``make signoff`` from a clean
-checkout, is still to come. Section 8 lists what is still open.
+The tile's layout passes its whole sign-off run (r36, rebuilt from the
+committed flow on an empty build folder). The top's does not: its run (r37)
+leaves setup, slew and port skew open, as section 8 lists. Release 1.0,
+built by one ``make signoff`` from a clean checkout, is still to come.
 
 2 Pin map
 =========
@@ -603,9 +603,9 @@ shift on each edge of the scan clock. The longest chain (1,894 flops) sets
 the number of shift cycles. The port budgets of shift mode are given in
 section 5.1.
 
-The scan shift simulation passed through all 36 chains of the r32 top,
+The scan shift simulation passed through all 36 chains of the r37 top,
 with the tile chains inside it (2,022 shift cycles), and through all 4
-chains of the r29 tile.
+chains of the r36 tile.
 
 8 Open items
 ============
@@ -621,19 +621,21 @@ that gave it.
      - Figure
      - Run
    * - Sign-off of the top
-     - SIGNOFF PASS: setup +5.6 ps (func, slow), hold +4.4 ps (slow) and
-       +5.0 ps (fast), port skew 40.5 ps against 45.5, no slew miss
-     - r32h
+     - SIGNOFF OPEN, 26 checks passed: setup -81.4 ps (func, slow) on 25
+       of 13,379 endpoints, the sideband events into the counters' step
+       registers; slew on 28 pins of the counters' placement buffers
+       (worst 0.438 ns against 0.32); port skew 65.8 ps against 45.5 on
+       the display rows' ``east_link_up``. Hold passes in both modes at
+       every corner (+19.3 ps slow, +5.1 ps fast), and DRC, LVS and
+       levels pass.
+     - r37
    * - Flat timing
-     - Every path through a tile is met at the slow and fast corners in
-       both modes (top to tile hold +4.4 ps at the fast corner). In the
-       top, setup -9.5 ps at the slow corner on 3 endpoints from
-       ``loc4_in_vc[1]`` into ``u_local_r1_c0``, which sign-off passes:
-       flat timing counts the port budgets from the mean clock arrival
-       over the top and its tiles, sign-off from the top's own registers.
-       Shift mode passes flat at both corners (hold +26.7 ps slow, +10.9
-       ps fast).
-     - r32h
+     - Shift mode passes at both corners. Hold passes in both modes,
+       +19.3 ps slow and +5.1 ps fast, as at sign-off, after a hold
+       buffer on each of 61 inputs whose flat hold read under 5 ps.
+       Func fails setup at the slow corner by 80.7 ps, the top's own
+       miss above.
+     - r37
    * - Release
      - ``make signoff`` from a clean checkout in one invocation and
        release 1.0 are still to come. The hand-off views of both levels

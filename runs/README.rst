@@ -391,3 +391,13 @@ marks a figure the run did not reach.
      - 0 (global route)
      - 0
      - tile SIGNOFF PASS (27 passed); top SIGNOFF FAIL (26 passed: setup, slew, port skew), SIGNOFF OPEN with them pending (--record); half injection 35.1%, idle 14.5%; 28,687 tile and 33,229 top cells
+   * - r37
+     - f0a5cf1
+     - top
+     - r36's routed top with a second ECO round: a hold buffer before each of 61 inputs whose flat hold read under 5 ps at the fast corner (flow/noc_fabric/eco_flat_hold.tcl), fast-corner hold repair, routing of the 62 changed nets; whole run; flat timing, scan shift, reset simulation, cell shares, power workloads, IR map
+     - -81.4 (sign-off, func, slow)
+     - --
+     - +5.1 (sign-off and flat, fast); +19.3 slow
+     - --
+     - 0
+     - SIGNOFF OPEN (26 passed; open: setup, slew, port skew, as r36); flat timing passes shift at both corners and hold in both modes; 33,291 top cells

@@ -11,19 +11,19 @@ noc_fabric,bench_link_flits_per_kcycle,1000
 noc_fabric,bench_single_class_flits_per_kcycle,800
 noc_fabric,bench_workload_end_ns,2568.4
 noc_fabric,bench_workload_start_ns,370.4
-noc_fabric,cell_area_um2,4273.12
+noc_fabric,cell_area_um2,4277.64
 noc_fabric,core_area_um2,103350
 noc_fabric,die_area_um2,104930
 noc_fabric,excepted_endpoints,104
 noc_fabric,exceptions,7
-noc_fabric,hold_slack_ns,0.000685
+noc_fabric,hold_slack_ns,0.005149
 noc_fabric,max_delays_ns,10.909
 noc_fabric,period_ns,0.909
-noc_fabric,power_mw,142.165
-noc_fabric,setup_slack_ns,-0.081443
+noc_fabric,power_mw,142.172
+noc_fabric,setup_slack_ns,-0.081441
 noc_fabric,synth_cells,22729
 noc_fabric,timed_endpoints,33640
-noc_fabric,wire_length_um,377550
+noc_fabric,wire_length_um,377590
 router_tile,bench_cycles,3240
 router_tile,bench_half_end_ns,1114.5
 router_tile,bench_half_start_ns,205.5
