@@ -399,10 +399,11 @@ tile of a row meets the top's 500 ps display output budget.
 In shift mode the tile pins have a maximum of 5,000 ps. The minimum is 25 ps
 on the functional inputs and 0 on the scan inputs and all outputs.
 
-The sign-off of the r22 tile predates the minimum output delay of -25 ps.
-Flat timing through the tiles (r17 and r19) read -9.3 ps of hold from tile
-to tile on 54 endpoints at the fast corner, when the outputs had a minimum
-of 0. It has not yet run on the rebuilt layouts (r22, r24).
+Flat timing through the tiles on the r37 layouts reads tile to tile hold
+of +5.1 ps at the fast corner in both modes. The west flits from column 2
+into column 1 needed a hold buffer each at the top (section 8): column 1
+is clocked about 50 ps after column 2, and the tiles' views do not carry
+the derated clock paths inside the tiles.
 
 5.3 Neighbouring agents
 -----------------------
