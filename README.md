@@ -42,8 +42,8 @@ recorded in [runs/](runs/README.rst); r36 (both levels) is in
 | Slew, capacitance, fanout, top | within Liberty's limits | **slew on 28 pins** (slow; 5 typical, 4 fast), the counters' placement buffers, worst 0.438 ns against 0.32 | r37, f0a5cf1 |
 | Top routing, DRC, LVS, levels | no violation; the tile's passing GDS | 0 router violations, DRC and LVS pass, levels pass | r37, f0a5cf1 |
 | Flat timing through the tiles | 909 ps, both modes | shift passes at both corners; hold met in both modes, +19.3 ps (slow) and +5.1 ps (fast), as at sign-off; **setup -80.7 ps** in the top (func, slow, sign-off's miss); every path inside a tile met (+23.2 ps slow, +6.4 ps fast) | r37, flat_timing.tcl on f0a5cf1 |
-| Mutants caught | 85% of all, 70% in control | tile 100%, 100% (its own bench); top 93.3%, 85.0% | r36, 54f49e3 and 791ed29 |
-| Coverage | 90% of lines and branches | tile 100%, 100%; top 99.7%, 99.5% (one exclusion) | r36, 54f49e3 and 791ed29 |
+| Mutants caught | 85% of all, 70% in control | tile 100%, 100% (its own bench); top 93.3%, 85.0% | r36 (tile, 54f49e3), r37 (top, f0a5cf1) |
+| Coverage | 90% of lines and branches | tile 100%, 100%; top 99.7%, 99.5% (one exclusion) | r36 (tile, 54f49e3), r37 (top, f0a5cf1) |
 | Buffered hop latency | at most 5 cycles | 3 | bench latency, 4de3ce0 |
 | Bypass hop latency | at most 3 cycles | 3 | bench latency, 4de3ce0 |
 | Display bus, edge to edge | at most 7 cycles | 5 | bench latency, 4de3ce0 |
